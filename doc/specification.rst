@@ -1,0 +1,290 @@
+Upstream burst decoder specification
+====================================
+
+The decoder is the forward-error-correction stage of the upstream receiver. It
+stores each burst from the demodulator array, reads it back in deinterleaved
+order, decodes its Reed-Solomon codewords in four identical lanes, and hands the
+corrected information bytes to the MAC in arrival order with a status word for
+every codeword. A codeword that the first pass cannot decode is tried again with
+a quarter, a half and then three quarters of its parity count erased, taking the
+least reliable bytes.
+
+This document gives the behaviour at the ports cycle by cycle. The reference
+model (``model/``) is written from it and keeps the timing of the original
+2048x64 burst buffer. The RTL must match the model beat for beat on every
+``mac_`` output and every ``dmd_ready`` cycle. Ports, register fields and the
+ring protocol are tabulated in :doc:`interface`.
+
+Code
+----
+
+=====================  ==========================================================
+Item                   Value
+=====================  ==========================================================
+Field                  GF(256), polynomial x^8+x^4+x^3+x^2+1 (0x11D), α = 0x02
+Generator roots        α^0 to α^(2T−1)
+T                      1 to 16
+Code length n          2T+1 to 255, k = n − 2T information bytes
+Byte order             byte 0 of a codeword is the coefficient of x^(n−1);
+                       parity comes last
+Interleaver depth I    1 to 255, with I·n ≤ 8192; byte j of codeword c is burst
+                       byte j·I + c
+Reliability            4 bits, 0 is the least reliable; between equal values
+                       the earlier byte of the codeword is less reliable
+=====================  ==========================================================
+
+Byte j of a codeword has the locator X = α^(n−1−j). The syndromes are
+S_i = r(α^i) for i = 0 to 2T−1.
+
+Passes and trials
+~~~~~~~~~~~~~~~~~
+
+Pass 0 erases nothing. Trial t (1 to 3) erases the ρ_t = floor(t·2T/4) least
+reliable bytes of the codeword. A trial is skipped when ρ_t is 0 or 1, or equals
+the ρ of the pass run before it, because it cannot succeed where that pass
+failed. The channel's trial count limits t. Passes run in order and stop at the
+first success.
+
+For T = 1 only pass 0 runs. For T = 2 the passes are ρ = 0, 2 and 3. For T = 16
+they are ρ = 0, 8, 16 and 24.
+
+A pass with ρ erasures succeeds when the errata locator Λ and the length
+register L of the Berlekamp-Massey algorithm (L counts the erasures) satisfy all
+of the following:
+
+* deg Λ = L,
+* Λ has L distinct roots among the n locators of the codeword,
+* 2L − ρ ≤ 2T.
+
+This is the condition that a codeword lies within 2e + ρ ≤ 2T of the received
+word, e being the errors outside the erased bytes. The check deg Λ = L is needed.
+Without it, n = 40, T = 2 with errors of 0xD7 at byte 12, 0x20 at byte 14 and
+0x5F at byte 30 ends with L = 2 but Λ = 1 + 0x27·x, whose single root at byte 6
+would be "corrected" into a word that is still not a codeword.
+
+The error values follow from Forney's formula with Ω = S·Λ mod x^(2T):
+e = X · Ω(X^−1) / Λ'(X^−1). A successful pass adds e to every byte whose locator
+is a root. A codeword that fails every pass it is allowed leaves with its
+received bytes and the failed outcome. Every codeword that is reported as
+corrected has all-zero syndromes after correction.
+
+Sizing
+~~~~~~
+
+``CHIEN_POSITIONS`` (P) in ``fec_lane`` sets how many positions the Chien search
+tests per cycle. The largest trial count TRIALS_MAX is the largest t for which
+t + 1 passes at n = 255, T = 16 fit in 95% of the 510 cycles that a lane has per
+codeword:
+
+====  ======================  ==========
+P     pass length at n = 255  TRIALS_MAX
+====  ======================  ==========
+2     168                     1
+3     125                     2
+4     104                     3
+5–8   92 to 72                3
+====  ======================  ==========
+
+This design uses P = 4, so TRIALS_MAX = 3 and every trial is available.
+
+Timing conventions
+------------------
+
+Every port of the core domain is synchronous to the rising edge of ``clk``. We
+number the edges, and call the interval after edge t cycle t. Registered outputs
+change just after an edge, so a signal "in cycle t" is its value after edge t. A
+valid/ready transfer takes place at edge t+1 when valid and ready are both high
+in cycle t. All rules below are stated in these terms, and the model applies
+them in the order given within each edge.
+
+Input stage
+-----------
+
+The input stage has one port register P for a ``dmd_`` beat.
+
+1. A beat transferred at edge e is in P in cycle e.
+2. A beat in P in cycle e is processed at edge e+1, except a beat with first = 1
+   when no slot is free in cycle e. Such a beat stays in P until a slot is free.
+   A slot is free when it is neither being written nor holding a burst that has
+   not been completely read.
+3. ``dmd_ready`` in cycle t is high when the core is out of reset and either P is
+   empty in cycle t or the beat in P is processed at edge t+1.
+4. A beat with first = 1 starts a burst. Its channel's configuration is looked
+   up as it stands in cycle e. A channel of 48 or above, or an unconfigured one,
+   makes the burst a discarded burst: it takes no slot, gives no output, and all
+   its beats up to its end are dropped. Otherwise the burst takes the
+   lower-numbered free slot and latches n, T, I, the trial count, the channel and
+   the tag.
+5. Every beat carries bytes 0 and 1 of ``dmd_data``, except that byte 1 of a last
+   beat is taken only when byte1_valid is set. The burst's bytes are counted from
+   0. Byte b is stored when b < I·n and dropped otherwise.
+6. A burst ends at the processing edge of its last beat, or of the first beat of
+   the next burst (the new burst starts at that same edge). At its end its
+   received length is the smaller of its byte count and I·n, and its fault is
+   truncated when the byte count is below I·n, overrun when it is above, and
+   none otherwise. A burst of a known channel then waits to be read.
+7. A beat with first = 0 while no burst is open is unframed and dropped.
+8. A stored byte b goes to word floor(b/4) of the slot, at 12 bits a byte
+   (byte in the low 8, reliability in the high 4). A word is written at the
+   processing edge of the beat that carries its offset-3 byte, or of the burst's
+   last stored byte.
+
+Burst buffer
+------------
+
+Each slot is 2048 words of 48 bits, held in two 1024x64 macros selected by
+address bit 10 (slot 0 in ``u_bank0`` and ``u_bank1``, slot 1 in ``u_bank2`` and
+``u_bank3``). Bits 63:48 are never written. The buffer makes one access per slot
+per cycle, and read data are available one cycle after the address, as in the
+original 2048x64 buffer.
+
+Deinterleaver
+-------------
+
+1. Bursts are read one at a time in the order in which they ended. The first row
+   of a burst can issue at the earliest at the edge after the burst ended, and
+   after the last row of the burst before it has finished.
+2. A global codeword count G, cleared by the core reset, numbers the codewords
+   across bursts. Codeword c of a burst that starts at G0 goes to lane
+   (G0 + c) mod 4, and the next burst starts at G0 + I.
+3. Codewords are taken in groups of four, 4g to min(4g+3, I−1), m of them. Row j
+   of group g holds burst bytes A = j·I + 4g + i for i = 0 to m−1, one byte for
+   each lane of the group. It needs word floor(A/4) of its first byte and, if
+   different, that of its last byte.
+4. The deinterleaver keeps the last word it read. A row reads only those of its
+   words that differ from the kept word, first word first, and the kept word is
+   then the row's last word. The kept word is forgotten when a burst starts. A
+   row costs k = max(1, reads) cycles.
+5. Rows issue in order, row j = 0 to n−1 of group 0, then of group 1 and so on.
+   A row issues at edge r when every lane of the row has credit in cycle r−1,
+   and it occupies edges r to r+k−1, at which its reads are made. The next row
+   issues at edge r+k at the earliest.
+6. The slot is free in cycle r+k−1 of the burst's last row.
+7. The bytes of a row enter the dispatch queues of their lanes at edge r+k+1.
+   Bytes at A ≥ the received length enter as byte 0 with reliability 0.
+
+With every lane ready, an aligned group row costs one cycle, so a burst of depth
+a multiple of four is read at four bytes a cycle. :ref:`rates` gives the rate of
+every burst shape.
+
+Dispatch
+--------
+
+1. Each lane has a dispatch queue of four entries. An entry holds the byte, its
+   reliability, first (row 0), last (row n−1) and, with first, the codeword's n,
+   T and trial count.
+2. A lane's credit count in cycle t is the number of its queue entries plus the
+   bytes of rows issued but not yet entered. A lane has credit in cycle t when
+   that count is below 4. An issue at edge r adds one at edge r, and a ``dsp_``
+   transfer at edge t removes one at edge t.
+3. A byte that enters at edge p is in the queue in cycle p. ``dsp_valid`` is high
+   while the queue holds an entry, and the ``dsp_`` fields give the oldest entry,
+   or zero when the queue is empty.
+
+Lane
+----
+
+Each lane handles its codewords strictly in order. Codeword c of a lane has its
+last byte transferred at edge L_c, starts decoding at edge S_c, finishes at F_c
+and has its last output beat transferred at edge O_c. Terms that refer to a
+codeword before the first after reset are left out of each maximum.
+
+1. ``dsp_ready`` in cycle t is high when the lane is out of reset and either a
+   codeword has been partly received, or the lane holds fewer than four
+   codewords and none that has been completely received without starting to
+   decode. A codeword is held from its first byte's transfer until edge O_c.
+2. Decoding starts at S_c = max(L_c + 3, F_(c−1), O_(c−2)).
+3. Each pass takes D = 2T + ceil(n/P) + 8 cycles. With N passes run,
+   F_c = S_c + N·D.
+4. Readout starts at R_c = max(F_c, O_(c−1)). The codeword leaves as
+   B = ceil(k/4) beats. Beat i is fetched at the first edge f_i after both R_c
+   and f_(i−1) at which the lane memory takes no receive write and fewer than
+   four of the lane's beats are outstanding in the cycle before. A beat is
+   outstanding from its fetch until its transfer.
+5. A receive write happens at the edge after the transfer of a byte at offset 3
+   of its word (byte index j with j mod 4 = 3), or of a codeword's last byte.
+6. Beat i enters the lane's output queue at edge f_i + 2. ``col_valid`` is high
+   while that queue holds a beat, and the ``col_`` fields give the oldest one.
+7. A beat carries corrected information bytes 4i to 4i+3, the first in bits 7:0;
+   bytes at k and above read as zero. ``col_count`` is the number of bytes less
+   one, ``col_last`` marks beat B−1, and ``col_status`` is set on that beat only.
+   All ``col_`` fields are zero while ``col_valid`` is low.
+
+For n = 255 and T = 16 with every trial run, a codeword meeting an idle lane and
+a ready output takes 3 + 4·104 + 59 = 478 cycles from its last byte to its last
+beat, against the 720 allowed.
+
+Collect
+-------
+
+1. A count Gout, cleared by the core reset, gives the next codeword to leave; it
+   comes from lane Gout mod 4.
+2. The collector has an output queue Q of two beats. ``col_ready`` to lane x is
+   high in cycle t when x = Gout mod 4 and Q holds at most one beat in cycle t.
+   It is low to every other lane.
+3. A beat transferred from a lane at edge t is in Q in cycle t. Gout steps at the
+   edge at which a codeword's last beat is transferred.
+4. ``mac_valid`` is high while Q holds a beat, and ``mac_data`` and
+   ``mac_status`` give the oldest beat, or zero when Q is empty. A ``mac_``
+   transfer at edge t removes that beat at edge t.
+5. ``mac_status`` takes the lane's status on a last beat and adds the burst's
+   channel, tag and fault, and whether the codeword is the burst's last.
+
+Configuration
+-------------
+
+The configuration holds, for each of the 48 channels, n, T, I, the trial count
+and a configured flag, all cleared by the core reset. It is written and read
+over the register ring (:doc:`interface`). A write whose values are illegal is
+refused and leaves the channel as it was. A write is illegal when T is 0 or over
+16, n is below 2T+1, I is 0, I·n is over 8192, the trial count is over
+TRIALS_MAX, or the channel is 48 or above. A legal write sets the configured
+flag. A write takes effect at one clock edge, so a burst looked up at that edge
+or before sees the old values, and one looked up after it the new ones.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Each asserts
+asynchronously and is released through a two-flop synchronizer in its own
+domain, so the core leaves reset at the second ``clk`` edge after ``rst_n``
+rises. When ``rst_n`` rises before edge E, ``dmd_ready`` can first be high in
+cycle E+1 and the first beat can transfer at edge E+2. ``test_mode`` bypasses
+both synchronizers.
+
+A core reset alone empties the buffer, the dispatch queues, the lanes and the
+output, clears G and Gout, returns every channel to unconfigured, and cancels a
+pending ring command, which the ring then reads back as cancelled. A ring reset
+alone clears the shift segment and the handshake, and leaves traffic and
+configuration alone. A command that a ring reset interrupts is executed whole or
+not at all. No port accepts a transfer while the logic behind it is in reset.
+
+The ring command crosses to ``clk`` on a four-phase handshake. The request and
+the acknowledge both return to zero, the held command is never cleared while a
+request is outstanding, and each side of the handshake is held in reset by its
+own reset (asynchronously) and by the other domain's reset, which it receives as
+data through a synchronizer and applies synchronously. After a reset the ``clk``
+side acts on a request only once it has seen the request low, so a request left
+high across a core reset is never executed twice.
+
+========================  ==========================================
+Reset                     Minimum assertion
+========================  ==========================================
+``rst_n``                 4 ``ring_clk`` periods and 4 ``clk`` periods
+``ring_rst_n``            4 ``ring_clk`` periods and 4 ``clk`` periods
+========================  ==========================================
+
+Both clocks must run during a reset. The length lets the other domain see the
+reset through its synchronizer and clear its half of the handshake.
+
+.. _rates:
+
+Sustained rates
+---------------
+
+The buffer takes two bytes a cycle while a slot is free for the next burst.
+Reading runs at up to four bytes a cycle for a depth that is a multiple of four,
+so back-to-back bursts of one shape with such a depth are taken at two bytes a
+cycle. Depth 1 feeds a single lane at one byte a cycle, and a short burst behind
+a long one waits for the long one's slot. The rates of these shapes are
+measured by the top testbench and listed in :doc:`design_review`.
