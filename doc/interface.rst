@@ -160,17 +160,17 @@ the fields zero.
 Requests that meet
 ------------------
 
-=================================================  ==========================================
-Case                                               Outcome
-=================================================  ==========================================
-Ring write to a channel whose burst is looked up    The burst takes the values before or after
-                                                    the write, whole; which is free
-Receive write and readout fetch in the lane memory  The write goes first; the fetch waits
-Two lanes with a beat ready                         The lane of the next codeword in order goes
-                                                    first; the other waits
-Core reset during a ring command                    Cancelled; configuration at reset values
-Ring reset during a ring command                    Executed whole or not at all; the response
-                                                    is lost
-First beat of a burst while a burst is open         The open burst ends truncated and the new
-                                                    one starts at that beat
-=================================================  ==========================================
+===================================================  ============================================
+Case                                                 Outcome
+===================================================  ============================================
+Ring write to a channel whose burst is looked up     The burst takes the values before or after
+                                                     the write, whole; which one is free
+Receive write and readout fetch in the lane memory   The write goes first and the fetch waits
+Two lanes with a beat ready                          The lane of the next codeword in order goes
+                                                     first and the other waits
+Core reset during a ring command                     Cancelled, configuration at reset values
+Ring reset during a ring command                     Executed whole or not at all, and the
+                                                     response is lost
+First beat of a burst while a burst is open          The open burst ends truncated and the new
+                                                     one starts at that beat
+===================================================  ============================================

@@ -82,7 +82,7 @@ P     pass length at n = 255  TRIALS_MAX
 2     168                     1
 3     125                     2
 4     104                     3
-5–8   92 to 72                3
+5–8   91 to 72                3
 ====  ======================  ==========
 
 This design uses P = 4, so TRIALS_MAX = 3 and every trial is available.
@@ -164,7 +164,7 @@ Deinterleaver
    Bytes at A ≥ the received length enter as byte 0 with reliability 0.
 
 With every lane ready, an aligned group row costs one cycle, so a burst of depth
-a multiple of four is read at four bytes a cycle. :ref:`rates` gives the rate of
+a multiple of four is read at four bytes a cycle. :doc:`rates` gives the rate of
 every burst shape.
 
 Dispatch
@@ -229,6 +229,10 @@ Collect
    transfer at edge t removes that beat at edge t.
 5. ``mac_status`` takes the lane's status on a last beat and adds the burst's
    channel, tag and fault, and whether the codeword is the burst's last.
+6. The collector keeps the channel, tag, fault and depth of each burst from the
+   edge at which its first row issues until its last codeword has left. It
+   holds 32 bursts, and a burst's first row waits while 32 are held. The lanes
+   and queues hold at most 25 bursts' codewords, so this never binds.
 
 Configuration
 -------------
@@ -277,14 +281,14 @@ Reset                     Minimum assertion
 Both clocks must run during a reset. The length lets the other domain see the
 reset through its synchronizer and clear its half of the handshake.
 
-.. _rates:
-
 Sustained rates
 ---------------
 
 The buffer takes two bytes a cycle while a slot is free for the next burst.
 Reading runs at up to four bytes a cycle for a depth that is a multiple of four,
 so back-to-back bursts of one shape with such a depth are taken at two bytes a
-cycle. Depth 1 feeds a single lane at one byte a cycle, and a short burst behind
-a long one waits for the long one's slot. The rates of these shapes are
-measured by the top testbench and listed in :doc:`design_review`.
+cycle. The rate of every shape is derived in :doc:`rates`. With 255-byte
+codewords every depth runs at two bytes a cycle except depth 1 (1.000) and
+depth 9 (1.996), and a 1020-byte burst behind an 8160-byte one gives 1.495. The
+top testbench measures depth 1, depth 5 and that mix, and :doc:`design_review`
+lists the figures.

@@ -1,0 +1,197 @@
+Chip integration
+================
+
+``fec_top`` is delivered as one hard macro for the chip's upstream receiver.
+It sits between the demodulator array and the MAC, both of which connect on
+its north edge, and it joins the register ring and the scan chains on its west
+edge. The four lanes inside it are hardened partitions of their own, and the
+chip sees none of their pins.
+
+Views
+-----
+
+Every view is built by make from a clean checkout and the installed tools.
+
+=========  ====================================================================
+View       Contents
+=========  ====================================================================
+GDS        the complete layout of ``fec_top``, lanes and SRAMs included
+LEF        the abstract, with the outline, the pins and an obstruction on every
+           layer from Metal1 to TopMetal2
+Liberty    one file for each corner: slow (1.08 V, 125 °C), typical (1.20 V,
+           25 °C) and fast (1.32 V, −40 °C)
+Netlist    Verilog, with ``fec_lane`` as four instances (``u_lane0`` to
+           ``u_lane3``) and the lane netlist beside it
+SPEF       one for each corner, with maximum RC at slow and minimum RC at fast
+SDC        the functional mode and the scan shift mode
+=========  ====================================================================
+
+The kit gives the SRAMs' fast view at −55 °C and the cells' at −40 °C. The fast
+corner of the block pairs the two as they are.
+
+Outline and pins
+----------------
+
+The die is 3,450 × 1,830 µm (:doc:`floorplan`). The outline and the pin order
+below freeze together at RTL freeze, and they may still move until then. The
+order is the one the neighbours' buses should be built to.
+
+The 111 pins on the north edge stand on Metal4 at a pitch of 1.44 µm, in one
+row of 160 µm centred on the die's north edge, above the corridor between the
+two buffer slots. From west to east:
+
+=====  =======================================  =====
+Order  Pins                                     Count
+=====  =======================================  =====
+1      ``dmd_valid``, ``dmd_ready``             2
+2      ``dmd_data[0]`` to ``dmd_data[39]``      40
+3      ``rst_n``, ``clk``                       2
+4      ``mac_valid``, ``mac_ready``             2
+5      ``mac_data[0]`` to ``mac_data[31]``      32
+6      ``mac_status[0]`` to ``mac_status[32]``  33
+=====  =======================================  =====
+
+The 26 pins on the west edge stand on Metal3 at a pitch of 1.26 µm, level with
+the strip of top logic. From north to south:
+
+=====  =======================================================  =====
+Order  Pins                                                     Count
+=====  =======================================================  =====
+1      ``ring_clk``, ``ring_rst_n``, ``ring_shift``,            6
+       ``ring_update``, ``ring_si``, ``ring_so``
+2      ``scan_en``, ``test_mode``                               2
+3      ``scan_in[0]`` to ``scan_in[8]``                         9
+4      ``scan_out[0]`` to ``scan_out[8]``                       9
+=====  =======================================================  =====
+
+The east and south edges carry no signal pins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 15 40
+
+   * - Port
+     - Functional
+     - Shift
+     - Source
+   * - ``clk``
+     - 102.4 MHz (9.765625 ns)
+     - 20 MHz
+     - ten times the headend's 10.24 MHz master clock
+   * - ``ring_clk``
+     - 20 MHz (50 ns)
+     - 20 MHz
+     - asynchronous to ``clk``
+
+The block is signed off at the slow corner for setup and at both slow and fast
+for hold, with 5% OCV and setup uncertainties of 0.3 ns on ``clk`` and 1.5 ns
+on ``ring_clk`` (50 ps for hold). The Liberty view gives the insertion delay
+from each clock pin to the block's registers. The chip's tree should balance
+the ``clk`` pin against the demodulator's and the MAC's registers by that
+delay, because the port budgets below count from the block's registers.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
+low and asynchronous. The block synchronizes their release itself, in each
+domain, so the chip may deassert them at any time. Each must be held for at
+least the minimum given in the :doc:`specification` (section Resets), and both
+clocks must run while either reset is asserted. The lanes take the top's
+synchronized core reset and have no reset of their own at the chip level.
+While the core is in reset, ``dmd_ready`` is low and ``mac_valid`` is low.
+
+Port budgets
+------------
+
+The budgets are given against the mean arrival of the clock at the block's own
+registers. Every port is timed with an sg13g2_buf_4 as its driver and a 10 fF
+load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 10 17 18
+
+   * - Ports
+     - Clock
+     - Mode
+     - Input delay, min and max
+     - Output delay, min and max
+   * - ``dmd_valid``, ``dmd_data``, ``mac_ready``
+     - ``clk``
+     - func
+     - 0.2 and 4.4 ns
+     -
+   * - ``dmd_ready``, ``mac_valid``, ``mac_data``, ``mac_status``
+     - ``clk``
+     - func
+     -
+     - 0.0 and 4.9 ns
+   * - ``ring_si``, ``ring_shift``, ``ring_update``
+     - ``ring_clk``
+     - func
+     - 0.2 and 20 ns
+     -
+   * - ``ring_so``
+     - ``ring_clk``
+     - func
+     -
+     - 0.0 and 20 ns
+   * - ``scan_en``, ``scan_in``
+     - ``clk`` and ``ring_clk``
+     - shift
+     - 0.2 and 20 ns
+     -
+   * - ``scan_out``
+     - ``clk`` and ``ring_clk``
+     - shift
+     -
+     - 0.0 and 20 ns
+
+At 102.4 MHz this leaves the demodulator 4.4 ns after the clock edge to drive
+its beat to the block's pins, and gives the MAC 4.9 ns from the block's pins to
+its own registers.
+
+Power
+-----
+
+The block has one supply, VDD at 1.2 V, and VSS. Its supply pins are the ring
+in the 25 µm between core and die, on TopMetal1 along the west and east sides
+and on TopMetal2 along the north and south sides. The chip's grid must join the
+ring on all four sides, for each net at least every 200 µm. TopMetal2 is the
+kit's top layer, so the chip cannot feed the block from above.
+
+The block keeps its static drop within 3% a rail from the ring inwards, and
+the drop of the chip's grid up to the ring is the chip's own. The ring is
+wider than 5 µm, so a chip strap on TopMetal2 that runs beside it for more
+than 50 µm must keep 5 µm from it (rule TM2.bR of the kit).
+
+Test
+----
+
+There are nine scan chains. Chains 0 to 7 are clocked by ``clk`` and chain 8
+by ``ring_clk``. They shift at 20 MHz with ``scan_en`` and ``test_mode`` high.
+``test_mode`` bypasses the reset synchronizers, so the chip's test controller
+must hold ``rst_n`` and ``ring_rst_n`` high during shift.
+
+The SRAMs' BIST ports are tied off inside the block and A_DLY is tied high, as
+the macros' datasheet asks. The chip cannot run the macros' own BIST through
+this block.
+
+SRAM release
+------------
+
+This SRAM release withdraws RM_IHPSG13_1P_2048x64_c2_bm_bist, on which the
+burst buffer was first planned. Each of the buffer's two slots is now a pair of
+RM_IHPSG13_1P_1024x64_c2_bm_bist macros selected by address bit 10
+(``u_bank0`` to ``u_bank3``). The read latency stays at one cycle, so the ports
+behave cycle for cycle as they did with the old buffer. Each lane holds one
+RM_IHPSG13_1P_256x48_c2_bm_bist, which makes eight SRAMs in all.
+
+The kit set-up leaves the withdrawn macro out of the memory list that the flow
+reads, so any netlist that still names it fails to link. The chip's own memory
+list, LVS and fill set-up must take the 1024x64 and 256x48 views of this
+release.
