@@ -66,7 +66,7 @@ Bits     Field            Meaning
 3        burst_last       the codeword is the last of its burst
 5:4      outcome          0 clean, 1 corrected, 2 failed
 7:6      fault            0 none, 1 truncated burst, 2 overrun burst
-12:8     corrected        bytes changed by the correction (0 to 28)
+12:8     corrected        bytes changed by the correction, parity included (0 to 28)
 17:13    erasures         erasures of the pass that decoded (0 to 24)
 19:18    pass             0 for the first pass, else the trial that decoded
 25:20    channel          channel of the burst
@@ -153,9 +153,13 @@ Bits     Field       Meaning
 =======  ==========  ================================================
 
 A refused write returns the channel as it stands. A read or write of channel
-48 or above is refused with the fields zero. A command that a core reset
-interrupts, or that arrives while the core is in reset, returns cancelled with
-the fields zero.
+48 or above is refused. A command that a core reset interrupts returns
+cancelled. A command that arrives while the node sees the core in reset is
+answered cancelled within one ``ring_clk`` cycle and never reaches the core.
+In a refused command of channel 48 or above and in a cancelled command, the
+channel field gives the command's channel and the fields n to configured are
+zero. The host must not shift while the node is busy, because the response
+load takes precedence over a shift.
 
 Requests that meet
 ------------------

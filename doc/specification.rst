@@ -104,7 +104,7 @@ The input stage has one port register P for a ``dmd_`` beat.
 
 1. A beat transferred at edge e is in P in cycle e.
 2. A beat in P in cycle e is processed at edge e+1, except a beat with first = 1
-   when no slot is free in cycle e. Such a beat stays in P until a slot is free.
+   (whatever its channel) when no slot is free in cycle e. Such a beat stays in P until a slot is free.
    A slot is free when it is neither being written nor holding a burst that has
    not been completely read.
 3. ``dmd_ready`` in cycle t is high when the core is out of reset and either P is
@@ -127,7 +127,8 @@ The input stage has one port register P for a ``dmd_`` beat.
 8. A stored byte b goes to word floor(b/4) of the slot, at 12 bits a byte
    (byte in the low 8, reliability in the high 4). A word is written at the
    processing edge of the beat that carries its offset-3 byte, or of the burst's
-   last stored byte.
+   last stored byte. When the next burst's first beat ends a burst, the burst's
+   partial last word is written at that beat's processing edge.
 
 Burst buffer
 ------------
@@ -184,12 +185,15 @@ Dispatch
 Lane
 ----
 
-Each lane handles its codewords strictly in order. Codeword c of a lane has its
+Each lane handles its codewords strictly in order. Each codeword arrives as
+exactly n bytes, ``dsp_first`` on byte 0 and ``dsp_last`` on byte n−1, which the
+deinterleaver guarantees. Codeword c of a lane has its
 last byte transferred at edge L_c, starts decoding at edge S_c, finishes at F_c
 and has its last output beat transferred at edge O_c. Terms that refer to a
 codeword before the first after reset are left out of each maximum.
 
-1. ``dsp_ready`` in cycle t is high when the lane is out of reset and either a
+1. ``dsp_ready`` in cycle t is high when the lane is out of reset (its ``rst_n``
+   was high at edge t) and either a
    codeword has been partly received, or the lane holds fewer than four
    codewords and none that has been completely received without starting to
    decode. A codeword is held from its first byte's transfer until edge O_c.
@@ -243,8 +247,10 @@ over the register ring (:doc:`interface`). A write whose values are illegal is
 refused and leaves the channel as it was. A write is illegal when T is 0 or over
 16, n is below 2T+1, I is 0, I·n is over 8192, the trial count is over
 TRIALS_MAX, or the channel is 48 or above. A legal write sets the configured
-flag. A write takes effect at one clock edge, so a burst looked up at that edge
-or before sees the old values, and one looked up after it the new ones.
+flag. A write takes effect at one ``clk`` edge, so a burst looked up at that
+edge or before sees the old values, and one looked up after it the new ones.
+Which ``clk`` edge that is depends on the phase of the two clocks and is not
+defined.
 
 Resets
 ------
