@@ -1,0 +1,12 @@
+# Port environment and on-chip variation, read by every mode of both levels
+
+# Neighbours' drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Port delays count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl

@@ -1,0 +1,239 @@
+Timing constraints
+==================
+
+Each level has one SDC file per mode in ``constraints/``: ``fec_lane.func.sdc``,
+``fec_lane.shift.sdc``, ``fec_top.func.sdc`` and ``fec_top.shift.sdc``. They
+share ``fec_environment.sdc``, which sets the drivers, loads and on-chip
+variation of every port and brings in the sign-off command's helper for port
+budgets. The files are read from the project's root, by the flow as well as by
+sign-off, and every file is arranged by clock and then by interface.
+
+Clocks and modes
+----------------
+
+The clocks carry the names of their ports. The core clock runs at the
+specification's 102.4 MHz in functional mode and at the tester's 20 MHz in scan
+shift. The ring clock is asynchronous to it in both modes.
+
+=========  =========  ===========  ===========  ======================
+Clock      Port       func         shift        Uncertainty setup/hold
+=========  =========  ===========  ===========  ======================
+clk        clk        9.765625 ns  50 ns        0.3 ns / 0.05 ns
+ring_clk   ring_clk   50 ns        50 ns        1.5 ns / 0.05 ns
+=========  =========  ===========  ===========  ======================
+
+Every cell and net is derated by 5% early and late, clock and data paths alike.
+The modes differ only in the two test controls, which are held by case analysis.
+
+=====  =========  =========  ================================================
+Mode   scan_en    test_mode  What is timed
+=====  =========  =========  ================================================
+func   0          0          functional paths, reset synchronizers in place
+shift  1          1          scan chains, clock gates open, resets bypassed
+=====  =========  =========  ================================================
+
+Every input is driven by ``sg13g2_buf_4`` and every output carries 10 fF. Port
+delays are given against the mean clock arrival at the level's registers
+(``at_mean_arrival``). Before the clock tree is built this is the ideal clock,
+and once the flow has set ``::clock_tree_built`` and read the SDC again it is
+the register nearest the mean at every corner.
+
+Port budgets
+------------
+
+A budget is the share of the cycle that lies outside the level. An input delay
+is the time after the clock at which the signal reaches the pin, and an output
+delay is the time that the receiver still needs after the pin.
+
+The top's budgets are those of the specification.
+
+=======================  =====  ===============  ===============
+Ports                    Mode   Input min / max  Output min / max
+=======================  =====  ===============  ===============
+dmd_*, mac_*             both   0.2 / 4.4 ns     0.0 / 4.9 ns
+ring_si, ring_shift,     both   0.2 / 20 ns      0.0 / 20 ns
+ring_update, ring_so
+scan_in[8], scan_out[8]  both   0.2 / 20 ns      0.0 / 20 ns
+scan_in[7:0],            func   0.2 / 4.4 ns     0.0 / 4.9 ns
+scan_out[7:0]
+scan_in[7:0],            shift  0.2 / 20 ns      0.0 / 20 ns
+scan_out[7:0]
+=======================  =====  ===============  ===============
+
+The scan pins are quiet in functional mode and nothing samples them there.
+They still get the north buses' budgets, so that no port is left unconstrained
+in either mode. Chain 8 is clocked by ``ring_clk`` and keeps the ring's budget.
+
+The lane's budgets are our own, derived below.
+
+=======================  =====  ===============  ===============
+Ports                    Mode   Input min / max  Output min / max
+=======================  =====  ===============  ===============
+dsp_*, col_*             both   0.1 / 3.0 ns     0.0 / 3.0 ns
+rst_n                    func   0.1 / 5.0 ns     --
+scan_in, scan_out        func   0.1 / 3.0 ns     0.0 / 3.0 ns
+scan_in, scan_out        shift  0.2 / 20 ns      0.0 / 20 ns
+=======================  =====  ===============  ===============
+
+Lane budgets from the top's wires
+---------------------------------
+
+The lanes sit in a row along the south edge of the top with 40 um channels.
+Each lane core is 800 x 1,090 um, and its ports take the east 200 um of its
+north edge (the rest holds the lane memory and its halo). Lanes 0 and 1 are
+placed R0 and lanes 2 and 3 mirrored, so all four port strips face the middle
+of the die. Dispatch and collect sit in the middle of the top's 266 um strip,
+above a 40 um band that is kept free for pin access along the lanes.
+
+The longest wire runs from dispatch to the far end of lane 0's port strip (and,
+by symmetry, of lane 3's). For a die 3,450 um wide that is about 1,070 um
+across and 175 um down, 1,250 um in all. We allow 25% for routing around the
+strip's cells and take 1,600 um.
+
+We estimated its delay in OpenSTA at the slow corner (1.08 V, 125 C), with the
+signal-wire resistance and capacitance of the flow (2.07 ohm/um, 0.173 fF/um)
+raised by 11% for the maximum-RC corner, modelled as a pi network:
+
+=====================================================  ==========
+Item                                                   Delay
+=====================================================  ==========
+``sg13g2_sdfrbp_1`` clock to output                    0.32 ns
+``sg13g2_buf_8`` driving the wire                      0.22 ns
+1,600 um of wire                                       0.43 ns
+5% late derate                                         0.05 ns
+Skew between the top's flop and the lane's registers   0.50 ns
+Arrival at the lane pin                                1.52 ns
+=====================================================  ==========
+
+A repeater in the middle of the wire gives 0.98 ns before derate, which is
+practically the same. The skew allowance is the sign-off limit for port
+registers at a level with macros (500 ps from the mean arrival), since the top's
+clock tree is balanced to the lane's own insertion delay from its timing views.
+
+On the return path the lane's output cell drives the same wire, and the
+collector selects one of the four lanes with a 4-to-1 multiplexer and captures
+the beat in its output queue. From the lane pin that is 0.20 ns for the first
+half of the wire, 0.40 ns for a repeater and the second half, 0.47 ns for
+``sg13g2_mux4_1`` and 0.37 ns of setup, 1.44 ns in all, or 1.51 ns derated and
+about 2.0 ns with the skew allowance.
+
+We round both up to 3.0 ns. That leaves the top a margin of 1.5 ns on the
+inputs and 1.0 ns on the outputs for what the floorplan does not show yet, and
+leaves the lane 9.766 - 0.3 - 3.0 = 6.47 ns for the path from each pin to its
+port register, which needs about 1 ns. The minimum input delay of 0.1 ns is the
+fast-corner clock to output of the top's flop (0.12 ns) less its early derate,
+with no credit for the wire.
+
+The lane's ``rst_n`` comes from the top's core reset synchronizer, which sits
+near the ``rst_n`` pin in the north corridor. Its tree reaches the farthest
+lane pin over about 1,750 um, 2,200 um routed, through four or five buffers, so
+it arrives after about 2.3 ns, or 2.8 ns with the skew allowance. We give it
+5.0 ns, which leaves the lane about 4 ns for its own reset tree and the
+recovery time of its flops. The reset is timed like any registered input in
+functional mode, so the lane's timing views carry recovery and removal checks
+for the top.
+
+These figures rest on the planned outlines. The horizontal distance, which
+dominates, follows from the lane width and the channels, so a taller lane
+changes it little, but the estimate is worked again when the outline and pin
+order freeze.
+
+In scan shift the lane's ``rst_n`` is the top's pin itself (``test_mode``
+bypasses the synchronizer), so it is bounded as an asynchronous input. The
+lane's scan pins get the top's scan budget of 20 ns, since at 50 ns a lockup
+latch and the wire to it fit easily.
+
+Exceptions
+----------
+
+There is no multicycle path and no false path inside one clock. Every exception
+is listed here and has its reason in a comment right above it in the SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Files
+     - Exception
+     - Reason
+   * - all
+     - ``set_case_analysis`` on ``scan_en`` and ``test_mode``, 0 in func and 1
+       in shift
+     - The test controls are static for a whole test or functional session. In
+       func they select the scan flops' data inputs, the clock gates' functional
+       enables and the reset synchronizers. In shift they select the scan
+       inputs, open the clock gates and bypass the synchronizers.
+   * - top, both modes
+     - ``set_max_delay -ignore_clock_latency 9.765625`` from ``rst_n`` and
+       ``ring_rst_n``, with ``set_false_path -hold``
+     - Both resets assert at once and release through two-flop synchronizers,
+       so only the wire to each synchronizer needs a bound. In shift they reach
+       the flops directly and the tester holds them still around every shift
+       edge.
+   * - top, both modes
+     - ``set_max_delay -ignore_clock_latency 9.765625`` from ``clk`` to
+       ``ring_clk`` and back, with ``set_false_path -hold``
+     - The ring command and its response cross on a four-phase handshake.
+       Request, acknowledge and each domain's released reset enter two-flop
+       synchronizers, and the held command and response are sampled only after
+       their qualifier has been synchronized. One core period bounds the data
+       against its qualifier, and hold does not apply between unrelated clocks.
+   * - lane, shift
+     - ``set_max_delay -ignore_clock_latency 9.765625`` from ``rst_n``, with
+       ``set_false_path -hold``
+     - The top passes its ``rst_n`` pin straight to the lane when ``test_mode``
+       is high, and the tester holds it still during shift.
+
+The bound of one core period is kept in shift too, because the wires are the
+same in both modes.
+
+The sign-off configurations list the matching crossings for the structural
+check: the resets as reset chains in functional mode, request, acknowledge and
+the released resets as synchronizers, and the held command and response as
+data qualified by them. The test controls are listed as static.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds a placed database and the level's flow
+settings to the floorplan and scan targets. CI runs it on the lane after global
+placement (``make check-floorplan-lane``), and ``make check-floorplan-top``
+runs it on the top's placed database.
+
+=======================  ==========================================================
+Item                     Rule
+=======================  ==========================================================
+utilization              The level's own cells and own memories over its core less
+                         its hardened partitions are 54% for the lane and 52% for
+                         the top, within 1 point, on the database after scan
+                         replacement (``2_scan.odb``), and the settings ask for
+                         exactly that. Rounding the core to whole rows moves it by
+                         less. The figure with what placement has added is printed
+                         as a note.
+placed                   Every instance is placed, and every macro is fixed.
+scan replacement         No flop is left without a scan input.
+keep-outs                No row lies within a macro's halo from the settings, and
+                         once placement is legal no cell does either (global
+                         placement leaves cells off the rows, so they are only
+                         counted there). The halo is not zero.
+pin sides                Every lane port is on the north edge. At the top the
+                         ``dmd_``, ``mac_``, ``clk`` and ``rst_n`` pins are on the
+                         north edge within the corridor between the two memory
+                         slots, and the ``ring_``, ``scan_`` and ``test_mode`` pins
+                         are on the west edge. No pin is above the level's top
+                         routing layer.
+memory orientation       Every signal pin of a memory lies on its south edge.
+lanes (top)              Four lanes, channels of at most 40 um between them, pins
+                         on each lane's north edge and its port corner towards the
+                         middle of the die.
+outline (top)            The die is between 1.8 and 2.2 times as wide as it is high.
+routing layers           The settings' signal and clock layers and the database's
+                         top routing layer stay at or below the limits file's
+                         ``top_layer`` (Metal5 for the lane, TopMetal2 for the top).
+=======================  ==========================================================
+
+The chains are stitched after placement and are traced by the scan shift
+simulation, not by this check. ``make check-floorplan-faults`` shows the check
+failing: it moves ``dsp_valid`` to the south edge in a copy of the lane's
+database, and raises the signal layers to TopMetal1 in a copy of the lane's
+settings, and passes only if the check reports each fault.
