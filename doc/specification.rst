@@ -192,17 +192,19 @@ last byte transferred at edge L_c, starts decoding at edge S_c, finishes at F_c
 and has its last output beat transferred at edge O_c. Terms that refer to a
 codeword before the first after reset are left out of each maximum.
 
-1. ``dsp_ready`` in cycle t is high when the lane is out of reset (its ``rst_n``
-   was high at edge t) and either a
+1. ``dsp_ready`` in cycle t is high when the lane is out of reset and either a
    codeword has been partly received, or the lane holds fewer than four
    codewords and none that has been completely received without starting to
    decode. A codeword is held from its first byte's transfer until edge O_c.
+   The lane is out of reset in cycle t when its ``rst_n`` was already high
+   before edge t, so ``dsp_ready`` stays low in the first cycle in which
+   ``rst_n`` is high. ``rst_n`` asserts asynchronously.
 2. Decoding starts at S_c = max(L_c + 3, F_(c−1), O_(c−2)).
 3. Each pass takes D = 2T + ceil(n/P) + 8 cycles. With N passes run,
    F_c = S_c + N·D.
 4. Readout starts at R_c = max(F_c, O_(c−1)). The codeword leaves as
-   B = ceil(k/4) beats. Beat i is fetched at the first edge f_i after both R_c
-   and f_(i−1) at which the lane memory takes no receive write and fewer than
+   B = ceil(k/4) beats. Beat i is fetched at the first edge f_i > max(R_c,
+   f_(i−1)) at which the lane memory takes no receive write and fewer than
    four of the lane's beats are outstanding in the cycle before. A beat is
    outstanding from its fetch until its transfer.
 5. A receive write happens at the edge after the transfer of a byte at offset 3
