@@ -189,7 +189,7 @@ package fec_model_pkg;
         return (trial * 2 * t) / 4;
     endfunction
 
-    // Whether trial (1 to 3) runs; pass 0 always runs
+    // Whether a trial runs (pass 0 always does)
     function automatic bit trial_runs(input int t, input int trial);
         int previous;
         int rho;
@@ -401,7 +401,7 @@ package fec_model_pkg;
             end
         end
 
-        // A word that passes the rule is a codeword; anything else is a fault of this function
+        // A word that passes the rule is a codeword, so anything else is a fault here
         if (!rs_is_codeword(corrected, n, t)) begin
             $error("fec_model_pkg: pass with %0d erasures left a non-codeword (n %0d, T %0d)", rho, n, t);
             return 1'b0;

@@ -119,8 +119,11 @@ module fec_correct (
     reg  [4:0] remaining_next;
     reg  [31:0] correction;
     integer w;
+    integer b;
 
-    // Entries of one word sit together, so the matches form a prefix of the window
+    // Entries of one word sit together, so the matches form a prefix of the window.
+    // Each byte lane has its own compare, because Yosys writes a variable part-select
+    // as a select at a negative offset, which Verilator reads as offset zero.
     always @(*) begin
         correction = 32'h00000000;
         window_prefix = 1'b1;
@@ -132,7 +135,11 @@ module fec_correct (
             window_prefix = window_match[w];
             if (window_match[w]) begin
                 remaining_next = window_index[w];
-                correction[window[w][9:8]*8 +: 8] = window[w][7:0];
+            end
+            for (b = 0; b < 4; b = b + 1) begin
+                if (window_match[w] && (window[w][9:8] == b[1:0])) begin
+                    correction[b*8 +: 8] = window[w][7:0];
+                end
             end
         end
     end
