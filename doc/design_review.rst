@@ -79,7 +79,7 @@ plusarg. A cover marked planned has not passed yet.
      - serious
      - None, for the reason given in DR-4. The rate is derived in
        :doc:`rates` and listed below.
-     - ``fec_top_tb`` mix, printing its rate (planned).
+     - ``fec_top_tb`` shortlong, printing its rate (planned).
    * - DR-6
      - On the first floorplan figures the top came to 53.5% against 52%, the
        lane to 56% against 54%, and the four macros with the corridor took
@@ -168,6 +168,6 @@ Shape, 255-byte codewords                   Derived  Measured      Run
 ==========================================  =======  ============  ==============
 Depth 1, back to back                       1.000    not yet run   depth1
 Depth 5, back to back                       1.998    not yet run   depth5
-Depth 32 (8160 bytes) then depth 4 (1020)   1.495    not yet run   mix
+Depth 32 (8160 bytes) then depth 4 (1020)   1.491    not yet run   shortlong
 Depth 32, back to back, with trials         2.000    not yet run   workload
 ==========================================  =======  ============  ==============

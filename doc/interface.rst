@@ -153,8 +153,9 @@ Bits     Field       Meaning
 =======  ==========  ================================================
 
 A refused write returns the channel as it stands. A read or write of channel
-48 or above is refused. A command that a core reset interrupts returns
-cancelled. A command that arrives while the node sees the core in reset is
+48 or above is refused. A core reset asserted after the update and before
+the response replaces the segment may cancel the command, and the response is
+then cancelled, or done if the command had completed first. A command that arrives while the node sees the core in reset is
 answered cancelled within one ``ring_clk`` cycle and never reaches the core.
 In a refused command of channel 48 or above and in a cancelled command, the
 channel field gives the command's channel and the fields n to configured are

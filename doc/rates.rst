@@ -130,16 +130,19 @@ Cycles         What happens
 =============  ======================================================
 0 to 4079      The long burst is written into slot 0.
 4080 to 4589   The short burst is written into slot 1. The long burst
-               is read from cycle 4080 to cycle 6140.
-4590 to 6140   The input waits. Slot 0 is still being read, and slot 1
+               is read from cycle 4080 to cycle 6158.
+4590 to 6158   The input waits. Slot 0 is still being read, and slot 1
                holds the short burst, which is read only after the long
                one.
-6141           The next long burst starts in slot 0. The short burst is
+6159           The next long burst starts in slot 0. The short burst is
                read in the next 258 cycles, while it is being written.
 =============  ======================================================
 
-The pattern repeats every W_L + R_L = 4080 + 2061 = 6141 cycles and carries
-9180 bytes, so the input runs at 1.495 bytes a cycle. In general, a short burst
+Reading the long burst takes 2061 cycles by the deinterleaver's rules alone,
+but the lanes' readout fetches wait for receive writes (Lane rule 4), which
+stretches the read to R_L = 2079 cycles. The pattern repeats every
+W_L + R_L = 4080 + 2079 = 6159 cycles and carries 9180 bytes, so the input runs
+at 1.491 bytes a cycle. In general, a short burst
 of no more than R_L cycles of writing behind a long one gives
 (B_L + B_S) / (W_L + R_L).
 

@@ -110,7 +110,7 @@ The input stage has one port register P for a ``dmd_`` beat.
 3. ``dmd_ready`` in cycle t is high when the core is out of reset and either P is
    empty in cycle t or the beat in P is processed at edge t+1.
 4. A beat with first = 1 starts a burst. Its channel's configuration is looked
-   up as it stands in cycle e. A channel of 48 or above, or an unconfigured one,
+   up as it stands in the cycle before the beat's processing edge. A channel of 48 or above, or an unconfigured one,
    makes the burst a discarded burst: it takes no slot, gives no output, and all
    its beats up to its end are dropped. Otherwise the burst takes the
    lower-numbered free slot and latches n, T, I, the trial count, the channel and
@@ -154,8 +154,8 @@ Deinterleaver
    different, that of its last byte.
 4. The deinterleaver keeps the last word it read. A row reads only those of its
    words that differ from the kept word, first word first, and the kept word is
-   then the row's last word. The kept word is forgotten when a burst starts. A
-   row costs k = max(1, reads) cycles.
+   then the row's last word. The kept word is forgotten when the first row of a
+   burst issues. A row costs k = max(1, reads) cycles.
 5. Rows issue in order, row j = 0 to n−1 of group 0, then of group 1 and so on.
    A row issues at edge r when every lane of the row has credit in cycle r−1,
    and it occupies edges r to r+k−1, at which its reads are made. The next row
@@ -236,7 +236,7 @@ Collect
 5. ``mac_status`` takes the lane's status on a last beat and adds the burst's
    channel, tag and fault, and whether the codeword is the burst's last.
 6. The collector keeps the channel, tag, fault and depth of each burst from the
-   edge at which its first row issues until its last codeword has left. It
+   edge at which its first row issues until its last codeword has left the MAC port. It
    holds 32 bursts, and a burst's first row waits while 32 are held. The lanes
    and queues hold at most 25 bursts' codewords, so this never binds.
 
@@ -260,9 +260,13 @@ Resets
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Each asserts
 asynchronously and is released through a two-flop synchronizer in its own
 domain, so the core leaves reset at the second ``clk`` edge after ``rst_n``
-rises. When ``rst_n`` rises before edge E, ``dmd_ready`` can first be high in
-cycle E+1 and the first beat can transfer at edge E+2. ``test_mode`` bypasses
-both synchronizers.
+rises. If edge E is the first ``clk`` edge after ``rst_n`` rises, the core
+leaves reset at edge E+1, ``dmd_ready`` is high from cycle E+1 (the port
+register being empty) and the first beat can transfer at edge E+2. The ring
+node likewise leaves reset at the second ``ring_clk`` edge after ``ring_rst_n``
+rises and takes a shift or an update first at the edge after that. The lanes'
+``rst_n`` is the top's synchronized core reset. ``test_mode`` bypasses both
+synchronizers.
 
 A core reset alone empties the buffer, the dispatch queues, the lanes and the
 output, clears G and Gout, returns every channel to unconfigured, and cancels a
@@ -297,6 +301,6 @@ Reading runs at up to four bytes a cycle for a depth that is a multiple of four,
 so back-to-back bursts of one shape with such a depth are taken at two bytes a
 cycle. The rate of every shape is derived in :doc:`rates`. With 255-byte
 codewords every depth runs at two bytes a cycle except depth 1 (1.000) and
-depth 9 (1.996), and a 1020-byte burst behind an 8160-byte one gives 1.495. The
+depth 9 (1.996), and a 1020-byte burst behind an 8160-byte one gives 1.491. The
 top testbench measures depth 1, depth 5 and that mix, and :doc:`design_review`
 lists the figures.
