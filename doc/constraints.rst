@@ -70,7 +70,7 @@ The lane's budgets are our own, derived below.
 Ports                    Mode   Input min / max  Output min / max
 =======================  =====  ===============  ===============
 dsp_*, col_*             both   0.1 / 3.0 ns     0.0 / 3.0 ns
-rst_n                    func   0.1 / 5.0 ns     --
+rst_n                    func   0.1 / 5.0 ns     none
 scan_in, scan_out        func   0.1 / 3.0 ns     0.0 / 3.0 ns
 scan_in, scan_out        shift  0.2 / 20 ns      0.0 / 20 ns
 =======================  =====  ===============  ===============

@@ -16,10 +16,10 @@ TOP_NETLIST ?= build/fec_top/1_synth.v
 
 # Sign-off runs on sources and early databases
 signoff-bench-lane:
-	$(SIGNOFF) run signoff/fec_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_fec_lane_bench
+	$(SIGNOFF) run signoff/fec_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_fec_lane_bench
 
 signoff-bench-top:
-	$(SIGNOFF) run signoff/fec_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_fec_top_bench
+	$(SIGNOFF) run signoff/fec_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_fec_top_bench
 
 signoff-early-lane:
 	$(SIGNOFF) run signoff/fec_lane.toml --early $(LANE_PLACED) -j $(SIGNOFF_JOBS) --out build/signoff_fec_lane_early
@@ -62,7 +62,8 @@ check-floorplan-faults:
 # none of the others. Steps that need a database wait for the step that makes it.
 CI_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CI_STEPS := kit lane-gpl signoff-bench-lane signoff-bench-top top-synth check-kit signoff-early-lane \
-            signoff-layout-lane check-floorplan-lane check-floorplan-faults signoff-early-top
+            signoff-layout-lane check-floorplan-lane check-floorplan-faults signoff-early-top \
+            check-fourstate check-own-cases
 CI_JOBS ?= 4
 
 ci-check-kit ci-lane-gpl ci-top-synth: ci-kit
