@@ -1,0 +1,163 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := lane-place
+
+NUM_THREADS ?= 8
+export NUM_THREADS
+
+RTL := $(sort $(wildcard rtl/*.v))
+RTL_HEADERS := $(wildcard rtl/*.vh)
+LANE_SDC := constraints/fec_lane.func.sdc
+TOP_SDC := constraints/fec_top.func.sdc
+SDC_SHARED := constraints/fec_environment.sdc
+
+KIT := build/kit
+LANE := build/fec_lane
+TOP := build/fec_top
+
+.PHONY: kit lane-synth lane-floorplan lane-gpl lane-place lane-abstract \
+        top-synth top-floorplan top-place check-kit clean-lane clean-top FORCE
+
+kit: $(KIT)/kit.tcl
+lane-synth: $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_pdn.odb
+lane-gpl: $(LANE)/3_gpl.odb
+lane-place: $(LANE)/3_place.odb $(LANE)/reports/place.png
+lane-abstract: $(LANE)/fec_lane.lef $(LANE)/fec_lane_slow.lib $(LANE)/fec_lane_typ.lib $(LANE)/fec_lane_fast.lib
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_pdn.odb
+top-place: $(TOP)/3_place.odb $(TOP)/reports/place.png
+
+# Content stamps
+# The checkout is laid anew every session, so a stage follows the hash of its
+# sources and not their dates. A stamp is rewritten only when the hash changes.
+# The temporary name is unique, since several makes can share a stamp in CI.
+build/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$; sha256sum $(sources.$(subst /stamps/,.,$*)) > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+sources.kit.kit := flow/kit_setup.tcl
+sources.fec_lane.synth := $(RTL) $(RTL_HEADERS) flow/synth.tcl flow/fec_lane.settings.tcl
+sources.fec_lane.floorplan := flow/fec_lane.floorplan.tcl flow/common.tcl flow/fec_lane.settings.tcl $(LANE_SDC) $(SDC_SHARED)
+sources.fec_lane.scan := flow/scan.tcl
+sources.fec_lane.pdn := flow/fec_lane.pdn.tcl
+sources.fec_lane.gpl := flow/global_place.tcl
+sources.fec_lane.place := flow/place.tcl
+sources.fec_lane.picture := flow/picture.py
+sources.fec_lane.abstract := flow/abstract.tcl
+sources.fec_top.synth := $(RTL) $(RTL_HEADERS) flow/synth.tcl flow/fec_top.settings.tcl
+sources.fec_top.floorplan := flow/fec_top.floorplan.tcl flow/fec_top.pins.tcl flow/common.tcl flow/fec_top.settings.tcl $(TOP_SDC) $(SDC_SHARED)
+sources.fec_top.scan := flow/scan.tcl
+sources.fec_top.pdn := flow/fec_top.pdn.tcl
+sources.fec_top.gpl := flow/global_place.tcl
+sources.fec_top.place := flow/place.tcl
+sources.fec_top.picture := flow/picture.py
+
+# Stage runners: each writes its log and its time and peak memory
+define openroad_stage
+	@mkdir -p $(1)/logs
+	@echo "$(notdir $(1)) $(2)"
+	@FLOW_LEVEL=$(notdir $(1)) FLOW_SDC=$(3) $(4) /usr/bin/time -f "$(2) %e s %M kB" -o $(1)/logs/$(2).time \
+	    openroad -no_init -exit -threads $(NUM_THREADS) $(5) > $(1)/logs/$(2).log 2>&1 \
+	    || { tail -n 30 $(1)/logs/$(2).log; exit 1; }
+	@cat $(1)/logs/$(2).time
+endef
+
+define yosys_stage
+	@mkdir -p $(1)/logs
+	@echo "$(notdir $(1)) synth"
+	@FLOW_LEVEL=$(notdir $(1)) FLOW_RTL="$(RTL)" /usr/bin/time -f "synth %e s %M kB" -o $(1)/logs/synth.time \
+	    yosys -c flow/synth.tcl > $(1)/logs/synth.log 2>&1 \
+	    || { tail -n 30 $(1)/logs/synth.log; exit 1; }
+	@cat $(1)/logs/synth.time $(1)/reports/synth_summary.txt
+endef
+
+define picture
+	@klayout -b -r flow/picture.py -rd layout=$(1)/3_place.def -rd picture=$(1)/reports/place.png \
+	    -rd lefs="$$(cat $(KIT)/lefs.txt) $(2)" -rd width=$(3) > $(1)/logs/picture.log 2>&1 \
+	    || { cat $(1)/logs/picture.log; exit 1; }
+endef
+
+# Kit
+$(KIT)/kit.tcl: build/kit/stamps/kit.sha256
+	tclsh flow/kit_setup.tcl $(KIT)
+
+# Lane partition
+$(LANE)/1_synth.v: $(LANE)/stamps/synth.sha256 $(KIT)/kit.tcl
+	$(call yosys_stage,$(LANE))
+
+$(LANE)/2_floorplan.odb: $(LANE)/1_synth.v $(LANE)/stamps/floorplan.sha256 $(KIT)/kit.tcl
+	$(call openroad_stage,$(LANE),floorplan,$(LANE_SDC),,flow/fec_lane.floorplan.tcl)
+
+$(LANE)/2_scan.odb: $(LANE)/2_floorplan.odb $(LANE)/stamps/scan.sha256
+	$(call openroad_stage,$(LANE),scan,$(LANE_SDC),,flow/scan.tcl)
+
+$(LANE)/2_pdn.odb: $(LANE)/2_scan.odb $(LANE)/stamps/pdn.sha256
+	$(call openroad_stage,$(LANE),pdn,$(LANE_SDC),,flow/fec_lane.pdn.tcl)
+
+$(LANE)/3_gpl.odb: $(LANE)/2_pdn.odb $(LANE)/stamps/gpl.sha256
+	$(call openroad_stage,$(LANE),gpl,$(LANE_SDC),,flow/global_place.tcl)
+
+$(LANE)/3_place.odb $(LANE)/3_place.def &: $(LANE)/3_gpl.odb $(LANE)/stamps/place.sha256
+	$(call openroad_stage,$(LANE),place,$(LANE_SDC),,flow/place.tcl)
+	@cat $(LANE)/reports/place.summary.txt
+
+$(LANE)/reports/place.png: $(LANE)/3_place.def $(LANE)/stamps/picture.sha256
+	$(call picture,$(LANE),,600)
+
+# One corner a session; the slow session also writes the LEF
+$(LANE)/fec_lane.lef $(LANE)/fec_lane_slow.lib &: $(LANE)/3_place.odb $(LANE)/stamps/abstract.sha256
+	$(call openroad_stage,$(LANE),abstract_slow,$(LANE_SDC),FLOW_CORNER=slow,flow/abstract.tcl)
+
+$(LANE)/fec_lane_%.lib: $(LANE)/3_place.odb $(LANE)/stamps/abstract.sha256
+	$(call openroad_stage,$(LANE),abstract_$*,$(LANE_SDC),FLOW_CORNER=$*,flow/abstract.tcl)
+
+# Top level
+$(TOP)/1_synth.v: $(TOP)/stamps/synth.sha256 $(KIT)/kit.tcl
+	$(call yosys_stage,$(TOP))
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/stamps/floorplan.sha256 $(KIT)/kit.tcl \
+        $(LANE)/fec_lane.lef $(LANE)/fec_lane_slow.lib
+	$(call openroad_stage,$(TOP),floorplan,$(TOP_SDC),,flow/fec_top.floorplan.tcl)
+
+$(TOP)/2_scan.odb: $(TOP)/2_floorplan.odb $(TOP)/stamps/scan.sha256
+	$(call openroad_stage,$(TOP),scan,$(TOP_SDC),,flow/scan.tcl)
+
+$(TOP)/2_pdn.odb: $(TOP)/2_scan.odb $(TOP)/stamps/pdn.sha256
+	$(call openroad_stage,$(TOP),pdn,$(TOP_SDC),,flow/fec_top.pdn.tcl)
+
+$(TOP)/3_gpl.odb: $(TOP)/2_pdn.odb $(TOP)/stamps/gpl.sha256
+	$(call openroad_stage,$(TOP),gpl,$(TOP_SDC),,flow/global_place.tcl)
+
+$(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_gpl.odb $(TOP)/stamps/place.sha256
+	$(call openroad_stage,$(TOP),place,$(TOP_SDC),,flow/place.tcl)
+	@cat $(TOP)/reports/place.summary.txt
+
+$(TOP)/reports/place.png: $(TOP)/3_place.def $(LANE)/fec_lane.lef $(TOP)/stamps/picture.sha256
+	$(call picture,$(TOP),$(abspath $(LANE)/fec_lane.lef),1600)
+
+# Kit link test
+# The withdrawn 2048x64 macro must not link with the flow's libraries, while a
+# released one must.
+check-kit: $(KIT)/kit.tcl
+	@mkdir -p $(KIT)/logs
+	@if KIT_NETLIST=tests/kit/withdrawn.v KIT_TOP=kit_withdrawn openroad -no_init -exit tests/kit/link.tcl \
+	        > $(KIT)/logs/withdrawn.log 2>&1; then \
+	    echo "FAIL withdrawn: RM_IHPSG13_1P_2048x64_c2_bm_bist links"; exit 1; fi
+	@grep -q "ORD-2013.*RM_IHPSG13_1P_2048x64_c2_bm_bist not found" $(KIT)/logs/withdrawn.log \
+	    || { echo "FAIL withdrawn: link failed for another reason"; tail -n 5 $(KIT)/logs/withdrawn.log; exit 1; }
+	@echo "ok   withdrawn: $$(grep ORD-2013 $(KIT)/logs/withdrawn.log)"
+	@KIT_NETLIST=tests/kit/released.v KIT_TOP=kit_released openroad -no_init -exit tests/kit/link.tcl \
+	    > $(KIT)/logs/released.log 2>&1 \
+	    || { echo "FAIL released: RM_IHPSG13_1P_1024x64_c2_bm_bist does not link"; tail -n 5 $(KIT)/logs/released.log; exit 1; }
+	@echo "ok   released: $$(grep '^linked' $(KIT)/logs/released.log)"
+	@echo "kit link test: 2 passed, 0 failed"
+
+clean-lane:
+	rm -rf $(LANE)
+
+clean-top:
+	rm -rf $(TOP)
+
+-include mk/checks.mk

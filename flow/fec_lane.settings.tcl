@@ -1,0 +1,48 @@
+# Lane partition settings
+
+# Synthesis
+set synth(top) fec_lane
+set synth(blackboxes) {}
+set synth(clock_period_ps) 9766
+
+# Floorplan
+# The lane came out at about 0.67 mm2 of cells, against the plan's 0.40, so
+# its core is widened from 800 to 960 um to keep the top near 2:1. That leaves
+# about 340 um of the north edge beside the memory for the ports. The height
+# follows from the cell area after scan replacement.
+set floorplan(utilization) 0.54
+set floorplan(core_width) 960.00
+# Margins of ten sites and one row keep the core on the placement grid
+set floorplan(core_margin) {4.8 3.78}
+set floorplan(memory_halo) 20.0
+# Row pieces left narrower than this beside a block would get no strap
+set floorplan(row_min_width) 20.0
+set floorplan(pin_layer) Metal4
+set floorplan(pin_groups) {dsp_ {clk rst_n} {scan_en test_mode scan_in scan_out} col_}
+
+# Power grid
+# Metal5 straps over the memory cross its upright Metal4 supply pins, and the
+# TopMetal1 straps become the supply pins that the top joins from TopMetal2.
+set pdn(rail_width) 0.44
+set pdn(strap_width) 2.2
+set pdn(strap_pitch) 75.6
+set pdn(strap_offset) 13.6
+set pdn(memory_strap_width) 2.0
+set pdn(memory_strap_spacing) 2.0
+set pdn(memory_strap_pitch) 18.0
+set pdn(memory_strap_offset) 4.0
+
+# Placement
+set place(density) 0.75
+set place(timing_driven) 1
+set place(clean_setup) 1
+# Setup is repaired to 0.3 ns of slack, since the clock tree and routing take some back
+set place(setup_margin) 0.3
+
+# Routing
+# Metal1 is left to the cells' pins and rails
+set route(signal_layers) Metal2-Metal5
+set route(clock_layers) Metal2-Metal5
+set route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route(wire_rc_signal) {Metal2 Metal3}
+set route(wire_rc_clock) {Metal4 Metal5}

@@ -1,0 +1,55 @@
+# Top-level settings
+
+# Synthesis
+set synth(top) fec_top
+set synth(blackboxes) {fec_lane}
+set synth(clock_period_ps) 9766
+
+# Floorplan
+# The core is as wide as the four buffer memories, a corridor of about 200 um
+# between the slots, and gaps that share the rest. The height follows from the
+# cell area after scan replacement, with the lanes outside the utilization.
+set floorplan(utilization) 0.52
+# Four lanes of 960 um cores with 40 um channels set the width
+set floorplan(core_width) 4040.16
+set floorplan(core_margin) {24.96 26.46}
+set floorplan(corridor) 200.0
+set floorplan(lane_channel) 40.0
+# One halo keeps rows and cells away from both the memories and the lanes
+set floorplan(memory_halo) 20.0
+# Row pieces left narrower than this beside a block would get no strap
+set floorplan(row_min_width) 20.0
+set floorplan(north_layer) Metal4
+set floorplan(west_layer) Metal3
+
+# Power grid
+# Every TopMetal2 line stays below 5 um wide, and the ring and straps keep
+# 5 um spacing all the same, so the kit's TM2.bR holds by construction.
+set pdn(rail_width) 0.44
+set pdn(ring_width) 4.8
+set pdn(ring_spacing) 5.0
+set pdn(ring_offset) 4.0
+set pdn(strap_width) 4.0
+set pdn(strap_spacing) 5.0
+set pdn(strap_pitch) 75.6
+set pdn(strap_offset) 13.6
+set pdn(memory_strap_width) 2.0
+set pdn(memory_strap_spacing) 2.0
+set pdn(memory_strap_pitch) 18.0
+set pdn(memory_strap_offset) 4.0
+
+# Placement
+set place(density) 0.60
+set place(timing_driven) 1
+# Until the chains are stitched the lanes' timing views give scan_out no arc,
+# so the top's scan_out ports stay unconstrained and check_setup is only reported.
+set place(clean_setup) 0
+# Setup is repaired to 0.3 ns of slack, since the clock tree and routing take some back
+set place(setup_margin) 0.3
+
+# Routing
+set route(signal_layers) Metal2-TopMetal2
+set route(clock_layers) Metal2-TopMetal2
+set route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set route(wire_rc_signal) {Metal2 Metal3}
+set route(wire_rc_clock) {Metal4 Metal5}
