@@ -52,6 +52,10 @@ set_input_delay {*}$ring_clock -min 0.2 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_clock -max 20.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[8]}]
 
+# Resets take a zero delay from their own clocks, only so that check_setup sees an input delay. The bound below times them.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
+
 # Asynchronous resets
 # rst_n and ring_rst_n assert at once and release through two-flop synchronizers, so only the wire to each synchronizer is bounded, to one core period.
 set_max_delay -ignore_clock_latency 9.765625 -from [get_ports {rst_n ring_rst_n}]

@@ -51,6 +51,10 @@ set_input_delay {*}$ring_clock -min 0.2 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_clock -max 20.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[8]}]
 
+# Resets take a zero delay from their own clocks, only so that check_setup sees an input delay. The bound below times them.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
+
 # Asynchronous resets
 # With test_mode high both synchronizers are bypassed and the pins reset the flops directly. They are bounded to one core period, and the tester holds them still around every shift edge.
 set_max_delay -ignore_clock_latency 9.765625 -from [get_ports {rst_n ring_rst_n}]
