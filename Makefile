@@ -161,3 +161,4 @@ clean-top:
 	rm -rf $(TOP)
 
 -include mk/checks.mk
+-include mk/owncheck.mk
