@@ -6,7 +6,7 @@ in it and who worked from the requirements and the plan alone. They took
 concrete cases through it step by step, recomputed its budgets and reported
 only faults that they could show. Rows DR-1 to DR-8 are their findings. Rows
 DR-9 to DR-13 came from a second reading of the plan against its own reset and
-rate rules. Every fix is now part of the :doc:`specification` or of the
+rate rules, and DR-14 from the first synthesis. Every fix is now part of the :doc:`specification` or of the
 :doc:`floorplan`.
 
 A test named ``fec_top_tb`` or ``fec_lane_tb`` is a run of the top or lane
@@ -32,8 +32,7 @@ plusarg. A cover marked planned has not passed yet.
        codeword's positions, and 2L − ρ ≤ 2T. The model decides by the same
        rule (specification, Passes and trials).
      - ``fec_lane_tb`` dr1 and ``fec_top_tb`` dr1, both with the two cases,
-       and the benches' check that every corrected codeword has zero syndromes
-       (planned).
+       and the benches' check that every corrected codeword has zero syndromes.
    * - DR-2
      - The ring command crossed on toggle flags, each cleared by its own
        domain's reset. After an odd number of commands, a core reset alone left
@@ -47,7 +46,7 @@ plusarg. A cover marked planned has not passed yet.
        cancelled (specification, Resets).
      - ``fec_top_tb`` resets and ring, with each reset asserted in every cycle
        of a ring write and a ring read, then a read-back of every channel
-       touched (planned).
+       touched.
    * - DR-3
      - CHIEN_POSITIONS could be set to 2 or 3 while a trial count of 3 stayed
        legal. At 2, four passes take 672 cycles against the 510 a lane has per
@@ -57,7 +56,7 @@ plusarg. A cover marked planned has not passed yet.
      - TRIALS_MAX follows from CHIEN_POSITIONS with a 5% margin, the ring
        refuses a larger trial count, and CHIEN_POSITIONS is 4, which keeps all
        three trials (specification, Sizing).
-     - ``fec_lane_tb`` latency, whose latency_cycles is held to 720 (planned).
+     - ``fec_lane_tb`` latency, whose latency_cycles is held to 720.
        The refusal itself has no run, because at CHIEN_POSITIONS = 4 the
        largest trial count is 3, the most that the 2-bit field holds.
    * - DR-4
@@ -70,7 +69,7 @@ plusarg. A cover marked planned has not passed yet.
        the model keeps as the original buffer's and the cycle comparison
        holds. The rate is derived in :doc:`rates` and listed below. Depth 5 is
        fixed by DR-13.
-     - ``fec_top_tb`` depth1 and depth5, each printing its rate (planned).
+     - ``fec_top_tb`` depth1 and depth5, each printing its rate.
    * - DR-5
      - 8160-byte bursts at depth 32 alternate with 1020-byte bursts at depth 4.
        The short burst fills the free slot while the long one is still being
@@ -79,7 +78,7 @@ plusarg. A cover marked planned has not passed yet.
      - serious
      - None, for the reason given in DR-4. The rate is derived in
        :doc:`rates` and listed below.
-     - ``fec_top_tb`` shortlong, printing its rate (planned).
+     - ``fec_top_tb`` shortlong, printing its rate.
    * - DR-6
      - On the first floorplan figures the top came to 53.5% against 52%, the
        lane to 56% against 54%, and the four macros with the corridor took
@@ -88,9 +87,9 @@ plusarg. A cover marked planned has not passed yet.
      - Lane core of 800 × 1,090 µm (die 809.6 × 1,097.6 µm) and top core of
        3,400 × 1,780 µm (die 3,450 × 1,830 µm), at 54.0% and 51.9%
        (:doc:`floorplan`). Both outlines are derived again from the first
-       synthesis before they freeze.
+       synthesis before they freeze (DR-14).
      - The floorplan check in CI, which reports both utilizations, the outline
-       ratio and the channel widths of the placed designs (planned).
+       ratio and the channel widths of the placed designs.
    * - DR-7
      - The clock plan counted eight macro clock pins at the top. The top has
        four A_CLK pins, and the four 256x48 macros are clocked inside the
@@ -110,7 +109,7 @@ plusarg. A cover marked planned has not passed yet.
        skipped in the specification, the model and the RTL (specification,
        Passes and trials).
      - ``fec_lane_tb`` dr8, with failing words at T = 1 and T = 2, checking
-       the passes run and the pass reported (planned).
+       the passes run and the pass reported.
    * - DR-9
      - The plan's configuration unit crossed the ring command as held data
        qualified by a synchronized toggle, which its own reset section rules
@@ -118,7 +117,7 @@ plusarg. A cover marked planned has not passed yet.
      - serious
      - Four-phase request and acknowledge for the commands and for the read
        data (specification, Resets).
-     - ``fec_top_tb`` ring and resets (planned).
+     - ``fec_top_tb`` ring and resets.
    * - DR-10
      - A burst for a channel that had never been written had no defined
        outcome. A channel whose depth read as 0 would hold a slot with no rows
@@ -127,7 +126,7 @@ plusarg. A cover marked planned has not passed yet.
      - Channels are unconfigured after a core reset. A burst for an
        unconfigured channel, or for channels 48 to 63, is accepted and
        discarded without taking a slot (specification, Input stage, rule 4).
-     - ``fec_top_tb`` framing (planned).
+     - ``fec_top_tb`` framing.
    * - DR-11
      - Each half of the handshake also took the other domain's reset
        asynchronously. A ring reset in the cycle in which clk captures the held
@@ -138,7 +137,7 @@ plusarg. A cover marked planned has not passed yet.
        the minimum reset length covers that synchronizer (specification,
        Resets).
      - ``fec_top_tb`` resets, with each reset at its minimum length, alone and
-       together, in every cycle of a transfer between the clocks (planned).
+       together, in every cycle of a transfer between the clocks.
    * - DR-12
      - One result field held clean, corrected, failed, truncated or overrun,
        so a codeword of a truncated burst that decoded could report only one
@@ -146,7 +145,7 @@ plusarg. A cover marked planned has not passed yet.
      - minor
      - ``mac_status`` has separate outcome and fault fields (:doc:`interface`,
        mac_status).
-     - ``fec_top_tb`` framing, with truncated and overrun bursts (planned).
+     - ``fec_top_tb`` framing, with truncated and overrun bursts.
    * - DR-13
      - At depth 5, half of the rows of the first group start in the word that
        ended the row before. Reading that word again made the burst 704 cycles
@@ -155,19 +154,34 @@ plusarg. A cover marked planned has not passed yet.
      - The deinterleaver keeps the last word it read and reads only the words
        that differ (specification, Deinterleaver, rule 4). The burst then
        reads in 577 cycles, inside its 638 cycles of writing.
-     - ``fec_top_tb`` depth5 (planned).
+     - ``fec_top_tb`` depth5.
+   * - DR-14
+     - The first synthesis gave the lane 43,068 logic cells and 0.67 mm² of
+       cells after scan replacement, against 20,000 cells and 0.40 mm² in the
+       plan. At 54% and the planned 800 µm width the lane core is 1,716 µm
+       tall, and the top around four such lanes came out 1.39:1 against about
+       2:1 (run r01).
+     - serious
+     - The lane core is widened to 960 µm (1,433 µm tall) and the top core to
+       4,040 µm, which gives a 4,090 × 2,094 µm die, 1.95:1, with a 265 µm
+       logic strip. CHIEN_POSITIONS stays 4, and the planned lane size becomes
+       the 40,000 cells of the lane's limits.
+     - The floorplan check on the placed designs of run r02 (outline, channels,
+       utilizations, pin sides).
 
 Rates of the short shapes
 -------------------------
 
-The derived rates come from :doc:`rates`. The measured ones are filled in from
-the runs of the top testbench.
+The derived rates come from :doc:`rates`. The measured ones are the FIGURE
+lines of the top testbench in ``signoff run signoff/fec_top.toml --only
+lock,design,bench,mutants`` at commit 85dd03c. With every codeword running all
+four passes, the same runs measure 1.000, 1.730 and 1.295.
 
 ==========================================  =======  ============  ==============
 Shape, 255-byte codewords                   Derived  Measured      Run
 ==========================================  =======  ============  ==============
-Depth 1, back to back                       1.000    not yet run   depth1
-Depth 5, back to back                       1.998    not yet run   depth5
-Depth 32 (8160 bytes) then depth 4 (1020)   1.491    not yet run   shortlong
-Depth 32, back to back, with trials         2.000    not yet run   workload
+Depth 1, back to back                       1.000    1.000         depth1
+Depth 5, back to back                       1.998    1.998         depth5
+Depth 32 (8160 bytes) then depth 4 (1020)   1.491    1.491         shortlong
+Depth 32, back to back, with trials         2.000    2.000         workload
 ==========================================  =======  ============  ==============

@@ -97,6 +97,37 @@ macros 336.5 µm, which is 1,780 µm in all. The die adds 25 µm on each side fo
 the supply ring. The strip itself is only about 27% full (0.24 mm² of cells in
 0.90 mm²), because the lanes and the macros set the outline.
 
+Outlines from the first synthesis
+---------------------------------
+
+The first synthesis gave the lane 43,068 logic cells and 0.670 mm² of cells
+after scan replacement, and the top 14,314 logic cells and 0.322 mm². The key
+equation alone takes about 21,700 cells, because it is inversionless and
+handles errors and erasures in one array of 122 GF multipliers. With the plan's
+800 µm lane width the lane core came out 1,716 µm tall and the top 1.39:1
+(run r01). We therefore widened the lane core to 960 µm and let the height
+follow from 54%, and widened the top core to hold four lanes with their
+channels. These are the outlines that the floorplan check holds (run r02).
+
+============================  =======================  ======================
+Item                          fec_top                  fec_lane
+============================  =======================  ======================
+Die                           4,090.08 × 2,094.12 µm   969.60 × 1,440.18 µm
+Aspect ratio                  1.95                     0.67
+Core                          4,040.16 × 2,041.20 µm   960.00 × 1,432.62 µm
+Own cells after scan          0.322 mm²                0.670 mm²
+Own SRAMs                     1.056 mm²                0.071 mm²
+Utilization                   51.79%                   53.87%
+Logic strip                   265 µm                   –
+Channels between lanes        39.84 µm                 –
+============================  =======================  ======================
+
+Across the top the lanes take 4 × 969.6 + 3 × 39.84 = 3,998 µm of the
+4,040 µm core. The four buffer macros and the 200 µm corridor take 3,338 µm,
+and the rest is shared between the gaps inside each slot and at the core
+edges. The lane ports now have about 340 µm of the lane's north edge beside
+the memory.
+
 Power grid
 ----------
 
