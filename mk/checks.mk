@@ -16,10 +16,10 @@ TOP_NETLIST ?= build/fec_top/1_synth.v
 
 # Sign-off runs on sources and early databases
 signoff-bench-lane:
-	$(SIGNOFF) run signoff/fec_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_fec_lane_bench
+	$(SIGNOFF) run signoff/fec_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff_fec_lane_bench
 
 signoff-bench-top:
-	$(SIGNOFF) run signoff/fec_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_fec_top_bench
+	$(SIGNOFF) run signoff/fec_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff_fec_top_bench
 
 signoff-early-lane:
 	$(SIGNOFF) run signoff/fec_lane.toml --early $(LANE_PLACED) -j $(SIGNOFF_JOBS) --out build/signoff_fec_lane_early
