@@ -34,6 +34,9 @@ set_output_delay {*}$core_clock -max 20.0 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 
 # Core reset
+# The reset takes a zero delay from clk, only so that check_setup sees an input delay. The bound below times it.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+
 # With test_mode high the top passes its rst_n pin straight through, so the reset is asynchronous here. It is bounded to one core period, and its release is held still by the tester.
 set_max_delay -ignore_clock_latency 9.765625 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

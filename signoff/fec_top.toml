@@ -43,15 +43,20 @@ output_ns = [0.0, 4.9]
 [[macro]]
 name = "fec_lane"
 lef = "build/fec_lane/fec_lane.lef"
-gds = "build/fec_lane/fec_lane.gds"
+gds = "build/fec_lane/final.gds"
 lib = { slow = "build/fec_lane/fec_lane_slow.lib", typical = "build/fec_lane/fec_lane_typ.lib", fast = "build/fec_lane/fec_lane_fast.lib" }
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow replaces the flops with scan flops after synthesis and stitches the chains after placement"
+reason = "the flow replaces the flops with scan flops after synthesis and stitches the chains after placement. Each lane's scan inputs then come from a top chain through a lockup latch, and with scan_en at 0 the lane reads them only through deselected scan inputs, so they are held at 0 here"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each top chain enters a lane, open while clk is low, so that the lane's later clock cannot take the bit in the same edge"
 
 # Crossings
 [[crossing]]
