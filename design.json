@@ -78,7 +78,8 @@
       "+test=depth1",
       "+test=depth5",
       "+test=shortlong",
-      "+test=dr1"
+      "+test=dr1",
+      "+test=lengths"
     ]
   },
   "spec": "doc/specification.rst",

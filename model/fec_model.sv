@@ -103,6 +103,7 @@ module fec_model
         bit          burst_final;
         int          serial;
         int          codeword;
+        int          lane;
         int          n;
         int          t;
         int          depth;
@@ -478,6 +479,7 @@ module fec_model
 
         item = '0;
         item.data = beat.data;
+        item.lane = int'(output_count % LANES);
         item.status[0] = beat.last;
         item.status[2:1] = beat.count;
         if (beat.last) begin

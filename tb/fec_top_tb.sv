@@ -152,6 +152,7 @@ module fec_top_tb;
     int      final_outcome;
     int      final_pass;
     int      final_passes;
+    logic [3:0] corrected_lanes [256][4];
     realtime watchdog_ns;
 
     // Clock generation
@@ -274,7 +275,7 @@ module fec_top_tb;
             output_bytes.push_back(dut_mac_data[8*b +: 8]);
         end
         if (dut_mac_status[0]) begin
-            check_codeword(model.head.serial, model.head.codeword, model.head.n, model.head.t,
+            check_codeword(model.head.serial, model.head.codeword, model.head.lane, model.head.n, model.head.t,
                            model.head.depth, model.head.trials, dut_mac_status);
             output_bytes.delete();
         end
@@ -344,8 +345,8 @@ module fec_top_tb;
     endfunction
 
     // Checks of one decoded codeword against what was sent
-    task automatic check_codeword(input int serial, input int codeword, input int n, input int t, input int depth,
-                                  input int trials, input logic [32:0] status);
+    task automatic check_codeword(input int serial, input int codeword, input int lane, input int n, input int t,
+                                  input int depth, input int trials, input logic [32:0] status);
         ReceivedBurst burst;
         GeneratedBurst sent;
         fec_word_t word;
@@ -404,6 +405,9 @@ module fec_top_tb;
         outcome_count[outcome]++;
         if (outcome != 2) begin
             pass_count[pass]++;
+        end
+        if (outcome == 1) begin
+            corrected_lanes[n][pass] |= 4'(1 << (lane % 4));
         end
 
         last_pass = 0;
@@ -663,6 +667,74 @@ module fec_top_tb;
                                   (b + 1 < total) ? levels[b+1] : 4'd0);
             beat.gap = gap;
             beat.burst = index;
+            source.push_back(beat);
+        end
+    endtask
+
+    // Four codewords of length n, one for each lane, each drawn again until the model decodes it at
+    // its given pass. A word with more than T errors can lie within T of another codeword, which is
+    // common for small T and long codewords, and pass 0 would then take it before any trial runs.
+    task automatic send_pass_burst(input int channel, input int tag, input int n, input int t, input int passes [4]);
+        GeneratedBurst burst;
+        source_beat_t beat;
+        logic [7:0] value [256];
+        logic [3:0] reliability [256];
+        logic [7:0] bytes [];
+        logic [3:0] levels [];
+        fec_word_t information;
+        fec_word_t codeword;
+        fec_word_t word;
+        fec_word_t decoded;
+        fec_reliability_t word_levels;
+        fec_result_t result;
+        int k;
+        int draws;
+
+        burst = new();
+        burst.n = n;
+        burst.t = t;
+        burst.depth = 4;
+        burst.clean = new[4 * n];
+        bytes = new[4 * n];
+        levels = new[4 * n];
+        k = n - 2*t;
+
+        for (int c = 0; c < 4; c++) begin
+            draws = 0;
+            do begin
+                information = '0;
+                for (int j = 0; j < k; j++) begin
+                    information[8*j +: 8] = 8'($urandom);
+                end
+                codeword = rs_encode(information, n, t);
+                for (int j = 0; j < n; j++) begin
+                    value[j] = codeword[8*j +: 8];
+                end
+                corrupt((passes[c] == 0) ? PROFILE_FEW : PROFILE_TRIAL1 + passes[c] - 1, n, t, value, reliability);
+                word = '0;
+                word_levels = '0;
+                for (int j = 0; j < n; j++) begin
+                    word[8*j +: 8] = value[j];
+                    word_levels[4*j +: 4] = reliability[j];
+                end
+                result = rs_decode(word, word_levels, n, t, 3, decoded);
+                draws++;
+            end while ((result.outcome != OUTCOME_CORRECTED || int'(result.pass) != passes[c]) && draws < 100);
+            if (draws == 100) begin
+                failure($sformatf("no codeword of n %0d, T %0d decodes at pass %0d", n, t, passes[c]));
+            end
+            for (int j = 0; j < n; j++) begin
+                burst.clean[4*j + c] = codeword[8*j +: 8];
+                bytes[4*j + c] = value[j];
+                levels[4*j + c] = reliability[j];
+            end
+        end
+        generated.push_back(burst);
+
+        for (int b = 0; b < 4 * n; b += 2) begin
+            beat.data = beat_word(channel, tag, b == 0, b + 2 >= 4 * n, 1'b1, bytes[b], levels[b], bytes[b+1], levels[b+1]);
+            beat.gap = 0;
+            beat.burst = generated.size() - 1;
             source.push_back(beat);
         end
     endtask
@@ -1044,6 +1116,130 @@ module fec_top_tb;
         end
     endtask
 
+    // T for each length, so that T = 2 to 16 all occur
+    function automatic int length_parity(input int n);
+        int t;
+        t = 2 + n % 15;
+        return (2*t + 1 > n) ? (n - 1) / 2 : t;
+    endfunction
+
+    // Trials at which a word built by corrupt() decodes first: the trial must run, and its errors
+    // outside the erased bytes must be beyond the reach of the pass before it.
+    function automatic int reachable_trials(input int t, output int trials [3]);
+        int count;
+        int previous;
+        int rho;
+        count = 0;
+        previous = 0;
+        for (int trial = 1; trial <= 3; trial++) begin
+            if (trial_runs(t, trial)) begin
+                rho = trial_erasures(t, trial);
+                if (2 * (rho / 2) > previous) begin
+                    trials[count] = trial;
+                    count++;
+                end
+                previous = rho;
+            end
+        end
+        return count;
+    endfunction
+
+    // Every code length from 3 to 255 through every lane, each codeword decoding at a trial, so the
+    // ranker's erasure locators are used at every length. At n = 3 and 4 T is 1 and only pass 0 runs.
+    task automatic run_lengths();
+        localparam int CHANNELS = 8;
+        localparam int FIRST_CHANNEL = 24;
+        int lengths [$];
+        int low;
+        int high;
+        int written;
+        int first_burst;
+        logic [3:0] lanes;
+
+        // short and long lengths in turn, so the ring writes of the short ones hide under the long ones
+        low = 3;
+        high = 255;
+        while (low <= high) begin
+            lengths.push_back(low);
+            low++;
+            if (low <= high) begin
+                lengths.push_back(high);
+                high--;
+            end
+        end
+        written = 0;
+        first_burst = received.size();
+
+        fork
+            // Writes go back to back, each answer coming out while the next command goes in. The model
+            // does not place a write at the design's own clk edge, so a channel is rewritten only once a
+            // later burst has transferred its first beat, by which time the burst using it has been looked up.
+            begin
+                logic [31:0] response;
+                logic [31:0] expected;
+                bit aborted;
+                int channel;
+                int n;
+                for (int i = 0; i < lengths.size(); i++) begin
+                    channel = FIRST_CHANNEL + i % CHANNELS;
+                    n = lengths[i];
+                    if (i >= CHANNELS) begin
+                        wait (received.size() >= first_burst + i - CHANNELS + 2);
+                    end
+                    @(negedge ring_clk);
+                    ring_shift_word(ring_write_word(channel, n, length_parity(n), 4, 3), response, aborted);
+                    if (i > 0 && response != expected) begin
+                        failure($sformatf("write for n %0d answered %h, expected %h", lengths[i-1], response, expected));
+                    end
+                    ring_update = 1'b1;
+                    @(negedge ring_clk);
+                    ring_update = 1'b0;
+                    repeat (8) @(negedge ring_clk);
+                    expected = ring_value_word(1, channel, n, length_parity(n), 4, 3, 1'b1);
+                    written = i + 1;
+                end
+                @(negedge ring_clk);
+                ring_shift_word(32'd0, response, aborted);
+                if (response != expected) begin
+                    failure($sformatf("last write answered %h, expected %h", response, expected));
+                end
+            end
+
+            // With I = 4 every burst starts at a multiple of four, so codeword c goes to lane c
+            begin
+                int trials [3];
+                int count;
+                int passes [4];
+                int n;
+                int t;
+                for (int i = 0; i < lengths.size(); i++) begin
+                    n = lengths[i];
+                    t = length_parity(n);
+                    count = reachable_trials(t, trials);
+                    for (int c = 0; c < 4; c++) begin
+                        passes[c] = (count == 0) ? 0 : trials[(c + i) % count];
+                    end
+                    wait (written > i);
+                    send_pass_burst(FIRST_CHANNEL + i % CHANNELS, i % 128, n, t, passes);
+                end
+            end
+        join
+        wait_drained();
+
+        // every length corrected in every lane, at a trial where T has one
+        for (int n = 3; n < 256; n++) begin
+            lanes = 4'd0;
+            for (int p = 0; p < 4; p++) begin
+                if (p > 0 || length_parity(n) == 1) begin
+                    lanes |= corrected_lanes[n][p];
+                end
+            end
+            if (lanes != 4'hf) begin
+                failure($sformatf("n %0d decoded at its intended pass in lanes %b only", n, lanes));
+            end
+        end
+    endtask
+
     task automatic run_ring();
         logic [31:0] response;
         bit aborted;
@@ -1327,6 +1523,11 @@ module fec_top_tb;
             outcome_count[i] = 0;
             pass_count[i] = 0;
         end
+        for (int n = 0; n < 256; n++) begin
+            for (int p = 0; p < 4; p++) begin
+                corrected_lanes[n][p] = 4'd0;
+            end
+        end
         sink_mode = SINK_READY;
         sink_percent = 100;
         stall_left = 0;
@@ -1373,6 +1574,7 @@ module fec_top_tb;
             "depth5": run_rate("bytes_per_cycle_depth5", 5, 1.998, 1.730);
             "shortlong": run_shortlong();
             "dr1": run_dr1();
+            "lengths": run_lengths();
             default: failure({"unknown test ", test_name});
         endcase
         wait_cycles(20);
