@@ -14,19 +14,30 @@ SDC_SHARED := constraints/fec_environment.sdc
 KIT := build/kit
 LANE := build/fec_lane
 TOP := build/fec_top
+LANE_VIEWS := $(LANE)/fec_lane.lef $(LANE)/fec_lane_slow.lib $(LANE)/fec_lane_typ.lib $(LANE)/fec_lane_fast.lib
+STITCH := flow/scan_stitch.tcl
 
-.PHONY: kit lane-synth lane-floorplan lane-gpl lane-place lane-abstract \
-        top-synth top-floorplan top-place check-kit clean-lane clean-top FORCE
+.PHONY: kit lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final lane-gds lane-abstract \
+        top-synth top-floorplan top-place top-cts top-route top-final top-gds signoff check-kit \
+        clean-lane clean-top FORCE
 
 kit: $(KIT)/kit.tcl
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_pdn.odb
 lane-gpl: $(LANE)/3_gpl.odb
 lane-place: $(LANE)/3_place.odb $(LANE)/reports/place.png
-lane-abstract: $(LANE)/fec_lane.lef $(LANE)/fec_lane_slow.lib $(LANE)/fec_lane_typ.lib $(LANE)/fec_lane_fast.lib
+lane-cts: $(LANE)/4_cts.odb
+lane-route: $(LANE)/5_route.odb
+lane-final: $(LANE)/final.odb $(LANE)/reports/final.png
+lane-gds: $(LANE)/final.gds
+lane-abstract: $(LANE_VIEWS)
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_pdn.odb
 top-place: $(TOP)/3_place.odb $(TOP)/reports/place.png
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/final.odb $(TOP)/reports/final.png
+top-gds: $(TOP)/final.gds
 
 # Content stamps
 # The checkout is laid anew every session, so a stage follows the hash of its
@@ -43,16 +54,26 @@ sources.fec_lane.floorplan := flow/fec_lane.floorplan.tcl flow/common.tcl flow/f
 sources.fec_lane.scan := flow/scan.tcl
 sources.fec_lane.pdn := flow/fec_lane.pdn.tcl
 sources.fec_lane.gpl := flow/global_place.tcl
+sources.fec_lane.stitch := flow/common.tcl $(wildcard $(STITCH))
 sources.fec_lane.place := flow/place.tcl
 sources.fec_lane.picture := flow/picture.py
+sources.fec_lane.cts := flow/cts.tcl flow/common.tcl flow/fec_lane.settings.tcl
+sources.fec_lane.route := flow/route.tcl flow/fec_lane.settings.tcl
+sources.fec_lane.final := flow/final.tcl flow/fec_lane.settings.tcl
+sources.fec_lane.stream := flow/stream.py
 sources.fec_lane.abstract := flow/abstract.tcl
 sources.fec_top.synth := $(RTL) $(RTL_HEADERS) flow/synth.tcl flow/fec_top.settings.tcl
 sources.fec_top.floorplan := flow/fec_top.floorplan.tcl flow/fec_top.pins.tcl flow/common.tcl flow/fec_top.settings.tcl $(TOP_SDC) $(SDC_SHARED)
 sources.fec_top.scan := flow/scan.tcl
 sources.fec_top.pdn := flow/fec_top.pdn.tcl
 sources.fec_top.gpl := flow/global_place.tcl
+sources.fec_top.stitch := flow/common.tcl $(wildcard $(STITCH))
 sources.fec_top.place := flow/place.tcl
 sources.fec_top.picture := flow/picture.py
+sources.fec_top.cts := flow/cts.tcl flow/common.tcl flow/fec_top.settings.tcl
+sources.fec_top.route := flow/route.tcl flow/fec_top.settings.tcl
+sources.fec_top.final := flow/final.tcl flow/fec_top.settings.tcl
+sources.fec_top.stream := flow/stream.py
 
 # Stage runners: each writes its log and its time and peak memory
 define openroad_stage
@@ -74,9 +95,29 @@ define yosys_stage
 endef
 
 define picture
-	@klayout -b -r flow/picture.py -rd layout=$(1)/3_place.def -rd picture=$(1)/reports/place.png \
-	    -rd lefs="$$(cat $(KIT)/lefs.txt) $(2)" -rd width=$(3) > $(1)/logs/picture.log 2>&1 \
-	    || { cat $(1)/logs/picture.log; exit 1; }
+	@klayout -b -r flow/picture.py -rd layout=$(1)/$(4).def -rd picture=$(1)/reports/$(5).png \
+	    -rd lefs="$$(cat $(KIT)/lefs.txt) $(2)" -rd width=$(3) > $(1)/logs/picture_$(5).log 2>&1 \
+	    || { cat $(1)/logs/picture_$(5).log; exit 1; }
+endef
+
+# Scan chain slot
+# Until the stitching script exists, 3_stitch.odb is the global placement as it stands.
+define stitch_stage
+$(if $(wildcard $(STITCH)),$(call openroad_stage,$(1),stitch,$(2),,$(STITCH)),@echo "$(notdir $(1)) stitch: skipped because $(STITCH) does not exist yet (3_stitch.odb is 3_gpl.odb and the chains stay open)"; cp $(1)/3_gpl.odb $(1)/3_stitch.odb)
+endef
+
+# GDS from the final DEF with the kit's layer map, cells and memories
+define stream
+	@mkdir -p $(1)/logs
+	@echo "$(notdir $(1)) stream"
+	@/usr/bin/time -f "stream %e s %M kB" -o $(1)/logs/stream.time \
+	    klayout -b -r flow/stream.py -rd def_file=$(1)/final.def -rd top=$(notdir $(1)) \
+	    -rd lefs="$$(cat $(KIT)/lefs.txt) $(2)" -rd blocks="$(3)" \
+	    -rd layer_map=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	    -rd cell_gds=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    -rd memory_folder=$(KIT)/gds -rd output=$(1)/final.gds > $(1)/logs/stream.log 2>&1 \
+	    || { tail -n 30 $(1)/logs/stream.log; exit 1; }
+	@cat $(1)/logs/stream.time
 endef
 
 # Kit
@@ -99,18 +140,38 @@ $(LANE)/2_pdn.odb: $(LANE)/2_scan.odb $(LANE)/stamps/pdn.sha256
 $(LANE)/3_gpl.odb: $(LANE)/2_pdn.odb $(LANE)/stamps/gpl.sha256
 	$(call openroad_stage,$(LANE),gpl,$(LANE_SDC),,flow/global_place.tcl)
 
-$(LANE)/3_place.odb $(LANE)/3_place.def &: $(LANE)/3_gpl.odb $(LANE)/stamps/place.sha256
+$(LANE)/3_stitch.odb: $(LANE)/3_gpl.odb $(LANE)/stamps/stitch.sha256
+	$(call stitch_stage,$(LANE),$(LANE_SDC))
+
+$(LANE)/3_place.odb $(LANE)/3_place.def &: $(LANE)/3_stitch.odb $(LANE)/stamps/place.sha256
 	$(call openroad_stage,$(LANE),place,$(LANE_SDC),,flow/place.tcl)
 	@cat $(LANE)/reports/place.summary.txt
 
 $(LANE)/reports/place.png: $(LANE)/3_place.def $(LANE)/stamps/picture.sha256
-	$(call picture,$(LANE),,600)
+	$(call picture,$(LANE),,600,3_place,place)
+
+$(LANE)/4_cts.odb: $(LANE)/3_place.odb $(LANE)/stamps/cts.sha256
+	$(call openroad_stage,$(LANE),cts,$(LANE_SDC),,flow/cts.tcl)
+	@cat $(LANE)/reports/cts.summary.txt
+
+$(LANE)/5_route.odb: $(LANE)/4_cts.odb $(LANE)/stamps/route.sha256
+	$(call openroad_stage,$(LANE),route,$(LANE_SDC),,flow/route.tcl)
+	@cat $(LANE)/reports/groute.summary.txt $(LANE)/reports/route.txt
+
+$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v &: $(LANE)/5_route.odb $(LANE)/stamps/final.sha256
+	$(call openroad_stage,$(LANE),final,$(LANE_SDC),,flow/final.tcl)
+
+$(LANE)/final.gds: $(LANE)/final.def $(LANE)/stamps/stream.sha256
+	$(call stream,$(LANE),,)
+
+$(LANE)/reports/final.png: $(LANE)/final.def $(LANE)/stamps/picture.sha256
+	$(call picture,$(LANE),,600,final,final)
 
 # One corner a session; the slow session also writes the LEF
-$(LANE)/fec_lane.lef $(LANE)/fec_lane_slow.lib &: $(LANE)/3_place.odb $(LANE)/stamps/abstract.sha256
+$(LANE)/fec_lane.lef $(LANE)/fec_lane_slow.lib &: $(LANE)/final.odb $(LANE)/stamps/abstract.sha256
 	$(call openroad_stage,$(LANE),abstract_slow,$(LANE_SDC),FLOW_CORNER=slow,flow/abstract.tcl)
 
-$(LANE)/fec_lane_%.lib: $(LANE)/3_place.odb $(LANE)/stamps/abstract.sha256
+$(LANE)/fec_lane_%.lib: $(LANE)/final.odb $(LANE)/stamps/abstract.sha256
 	$(call openroad_stage,$(LANE),abstract_$*,$(LANE_SDC),FLOW_CORNER=$*,flow/abstract.tcl)
 
 # Top level
@@ -130,12 +191,50 @@ $(TOP)/2_pdn.odb: $(TOP)/2_scan.odb $(TOP)/stamps/pdn.sha256
 $(TOP)/3_gpl.odb: $(TOP)/2_pdn.odb $(TOP)/stamps/gpl.sha256
 	$(call openroad_stage,$(TOP),gpl,$(TOP_SDC),,flow/global_place.tcl)
 
-$(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_gpl.odb $(TOP)/stamps/place.sha256
+$(TOP)/3_stitch.odb: $(TOP)/3_gpl.odb $(TOP)/stamps/stitch.sha256
+	$(call stitch_stage,$(TOP),$(TOP_SDC))
+
+$(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_stitch.odb $(TOP)/stamps/place.sha256
 	$(call openroad_stage,$(TOP),place,$(TOP_SDC),,flow/place.tcl)
 	@cat $(TOP)/reports/place.summary.txt
 
 $(TOP)/reports/place.png: $(TOP)/3_place.def $(LANE)/fec_lane.lef $(TOP)/stamps/picture.sha256
-	$(call picture,$(TOP),$(abspath $(LANE)/fec_lane.lef),1600)
+	$(call picture,$(TOP),$(abspath $(LANE)/fec_lane.lef),1600,3_place,place)
+
+# The tree and the hold repair read the lane's clock latency at both corners
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(LANE_VIEWS) $(TOP)/stamps/cts.sha256
+	$(call openroad_stage,$(TOP),cts,$(TOP_SDC),,flow/cts.tcl)
+	@cat $(TOP)/reports/cts.summary.txt
+
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb $(TOP)/stamps/route.sha256
+	$(call openroad_stage,$(TOP),route,$(TOP_SDC),,flow/route.tcl)
+	@cat $(TOP)/reports/groute.summary.txt $(TOP)/reports/route.txt
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/5_route.odb $(TOP)/stamps/final.sha256
+	$(call openroad_stage,$(TOP),final,$(TOP_SDC),,flow/final.tcl)
+
+$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds $(TOP)/stamps/stream.sha256
+	$(call stream,$(TOP),$(abspath $(LANE)/fec_lane.lef),$(LANE)/final.gds)
+
+$(TOP)/reports/final.png: $(TOP)/final.def $(LANE)/fec_lane.lef $(TOP)/stamps/picture.sha256
+	$(call picture,$(TOP),$(abspath $(LANE)/fec_lane.lef),1600,final,final)
+
+# Sign-off
+# Every level is built to GDS first. Each run and each own check goes on after
+# a failure, so that one pass shows every miss, and the target fails at the end.
+SIGNOFF_RUN_JOBS ?= 4
+SIGNOFF_CHECKS := check-fourstate-netlists check-tm2-spacing check-clock-slew \
+    $(if $(wildcard $(STITCH)),check-scan-shift)
+
+signoff: $(LANE)/final.gds $(LANE)/reports/final.png $(LANE_VIEWS) $(TOP)/final.gds $(TOP)/reports/final.png
+	@status=0; \
+	signoff run signoff/fec_lane.toml -j $(SIGNOFF_RUN_JOBS) --out build/signoff/fec_lane || status=1; \
+	signoff run signoff/fec_top.toml -j $(SIGNOFF_RUN_JOBS) --out build/signoff/fec_top || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check FOURSTATE_LANE_NETLIST=$(LANE)/final.v \
+	        FOURSTATE_TOP_NETLIST=$(TOP)/final.v || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 # Kit link test
 # The withdrawn 2048x64 macro must not link with the flow's libraries, while a
@@ -162,3 +261,4 @@ clean-top:
 
 -include mk/checks.mk
 -include mk/owncheck.mk
+-include mk/scan.mk

@@ -69,6 +69,15 @@ proc read_constraints {} {
     if {[regexp -line {^\[WARNING STA-[0-9]+\] .* not found\.$} $messages line]} {
         error "$env(FLOW_SDC) names an object that does not exist: $line"
     }
+
+    # The test controls are left free in the flow, because the repair commands
+    # skip a net held constant, which left scan_en unbuffered on 4,000 pins,
+    # and so that the shift paths get hold repair. A zero input delay on clk
+    # keeps their endpoints constrained. Sign-off's modes hold them by case
+    # analysis.
+    set test_controls [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_controls
+    set_input_delay 0.0 -clock clk $test_controls
 }
 
 proc open_netlist {} {
@@ -225,6 +234,10 @@ proc report_stage {stage} {
     report_worst_slack -max >> $file
     report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 3 >> $file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
+            -fields {slew capacitance fanout} -digits 3 >> $file
+    }
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     report_design_area >> $file
     tee -file $reports/$stage.cells.txt -quiet {report_cell_usage}
@@ -243,6 +256,10 @@ proc report_stage {stage} {
     set summary [open $reports/$stage.summary.txt w]
     puts $summary "wns_ns [format %.3f [sta::worst_slack -max]]"
     puts $summary "tns_ns [format %.3f [sta::total_negative_slack -max]]"
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+        puts $summary "hold_tns_ns [format %.3f [sta::total_negative_slack -min]]"
+    }
     foreach group $groups {
         set paths [find_timing_paths -path_group $group -group_path_count 1]
         if {[llength $paths] > 0} {

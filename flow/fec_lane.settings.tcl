@@ -39,6 +39,21 @@ set place(clean_setup) 1
 # Setup is repaired to 0.3 ns of slack, since the clock tree and routing take some back
 set place(setup_margin) 0.3
 
+# Clock tree
+# Liberty's fanout limit of 8 holds on clock nets too, so a leaf cluster has
+# at most 8 sinks.
+set cts(root_buffer) sg13g2_buf_16
+set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(cluster_size) 8
+set cts(cluster_diameter) 60
+set cts(buffer_distance) 100
+set cts(buffer_pins) {A X}
+set cts(max_fanout) 8
+set cts(setup_margin) 0.1
+# A hold margin of 0.03 ns is used up by extraction, so repair aims at 0.08
+set cts(hold_margin) 0.08
+set cts(hold_buffer_percent) 5
+
 # Routing
 # Metal1 is left to the cells' pins and rails
 set route(signal_layers) Metal2-Metal5
@@ -46,3 +61,17 @@ set route(clock_layers) Metal2-Metal5
 set route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route(wire_rc_signal) {Metal2 Metal3}
 set route(wire_rc_clock) {Metal4 Metal5}
+
+# The router stops here, and a run with markers left fails
+set route(end_iteration) 30
+# Slack at global route reads about 0.6 ns below the extracted figure
+set route(stop_setup_ns) -0.3
+set route(stop_hold_ns) -0.05
+set route(congestion_iterations) 50
+set route(antenna_cell) {sg13g2_antennanp A}
+set route(antenna_iterations) 5
+set route(antenna_margin) 10
+set route(block_diodes) 0
+
+# Fill
+set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_checkpoint 3_gpl
+open_checkpoint 3_stitch
 
 # Electrical repair
 estimate_parasitics -placement

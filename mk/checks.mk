@@ -63,11 +63,11 @@ check-floorplan-faults:
 CI_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CI_STEPS := kit lane-gpl signoff-bench-lane signoff-bench-top top-synth check-kit signoff-early-lane \
             signoff-layout-lane check-floorplan-lane check-floorplan-faults signoff-early-top \
-            check-fourstate check-own-cases
+            check-fourstate check-own-cases scan-shift-lane
 CI_JOBS ?= 4
 
 ci-check-kit ci-lane-gpl ci-top-synth: ci-kit
-ci-signoff-early-lane ci-signoff-layout-lane ci-check-floorplan-lane ci-check-floorplan-faults: ci-lane-gpl
+ci-signoff-early-lane ci-signoff-layout-lane ci-check-floorplan-lane ci-check-floorplan-faults ci-scan-shift-lane: ci-lane-gpl
 ci-signoff-early-top: ci-top-synth
 
 ci-%:

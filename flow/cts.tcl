@@ -1,0 +1,77 @@
+source flow/common.tcl
+open_checkpoint 3_place {slow fast}
+estimate_parasitics -placement
+
+# Clock tree
+# Liberty gives every cell a fanout limit of 8, clock buffers included, so the
+# leaf clusters stay at 8 sinks and the root is buffered at a fixed distance.
+# The flags are all repeated here, since any one given replaces the defaults.
+# No non-default rule is applied, because repair_timing after the tree stops
+# with ODB-0445 on nets that carry one.
+clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+    -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
+    -sink_clustering_max_diameter $cts(cluster_diameter) \
+    -distance_between_buffers $cts(buffer_distance) \
+    -apply_ndr none -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Clock buffer fanout
+# Where its wires are short the builder leaves out whole branch levels, and
+# some of its buffers then drive 16 others. Their loads are split by position
+# into groups within the limit, each behind a buffer of its own.
+set block [ord::get_db_block]
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm [lindex $cts(buffer_pins) 1]] getNet]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm [lindex $cts(buffer_pins) 1]]]
+    if {[llength $loads] <= $cts(max_fanout)} {
+        continue
+    }
+    set keyed [lmap load $loads {
+        lassign [[$load getInst] getLocation] x y
+        list $x $y [string map {[ \\[ ] \\]} [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }]
+    set keyed [lsort -integer -index 0 $keyed]
+    set groups [expr {int(ceil([llength $keyed] / double($cts(max_fanout))))}]
+    set size [expr {int(ceil([llength $keyed] / double($groups)))}]
+    for {set first 0} {$first < [llength $keyed]} {incr first $size} {
+        set group [lrange $keyed $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group] / 1000.0}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group] / 1000.0}]
+        insert_buffer -buffer_cell [lindex $cts(buffers) end] -net [$net getName] \
+            -load_pins [get_pins [lmap entry $group {lindex $entry 2}]] -location [list $x $y] \
+            -buffer_name clksplit_$split -net_name clknet_split_$split
+        incr split
+    }
+}
+puts "clock buffers added to keep the fanout limit: $split"
+detailed_placement
+
+# Port budgets follow the tree
+# The SDC is read again once the tree exists, so that at_mean_arrival gives
+# every port delay a reference pin at the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage cts_tree
+tee -file $reports/cts_skew.txt -quiet {report_clock_skew -digits 3}
+tee -file $reports/cts_latency.txt -quiet {report_clock_latency -digits 3}
+
+# Setup and hold repair
+repair_design
+repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage cts
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $reports/cts_$net.rpt
+}
+save_checkpoint 4_cts

@@ -1,0 +1,98 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+open_checkpoint 4_cts {slow fast}
+
+# Diodes at the lane pins
+# The lane's abstract carries no antenna values, so a net that crosses its
+# edge can break the rule in the merged GDS while check_antennas passes. A
+# diode is placed beside every lane input and beside every gate that a lane
+# output drives.
+if {$route(block_diodes)} {
+    set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster [lindex $route(antenna_cell) 0]]
+    set diode_pin [lindex $route(antenna_cell) 1]
+    set diodes 0
+    proc place_diode {net x y} {
+        global block diode_master diode_pin diodes
+        set diode [odb::dbInst_create $block $diode_master lane_diode_$diodes]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm $diode_pin] connect $net
+        incr diodes
+    }
+    foreach lane [instances_of fec_lane] {
+        set lane_box [$lane getBBox]
+        foreach iterm [$lane getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+                set pin [$iterm getBBox]
+                # Just north of the lane's edge, where the legalizer finds the nearest row
+                place_diode $net [$pin xMin] [expr {[$lane_box yMax] + 1000}]
+            } else {
+                foreach load [$net getITerms] {
+                    set inst [$load getInst]
+                    if {[$load isInputSignal] && ![[$inst getMaster] isBlock]} {
+                        place_diode $net {*}[$inst getLocation]
+                    }
+                }
+            }
+        }
+    }
+    puts "lane pin diodes: $diodes"
+    detailed_placement
+    check_placement -verbose
+    global_connect
+}
+
+# Global route
+dict for {layer adjustment} $route(adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose -congestion_iterations $route(congestion_iterations) \
+    -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage groute_cts
+
+# Repair at global route
+# Only where the routed estimate still misses, because every change here
+# reroutes the touched nets.
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100
+    repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+    estimate_parasitics -global_routing
+}
+report_stage groute
+foreach {check limit} [list max $route(stop_setup_ns) min $route(stop_hold_ns)] {
+    set slack [sta::worst_slack -$check]
+    if {$slack < $limit} {
+        error "worst $check slack [format %.3f $slack] ns at global route is below $limit ns, so detailed routing is not started"
+    }
+}
+
+# Antennas
+repair_antennas [lindex $route(antenna_cell) 0] -iterations $route(antenna_iterations) \
+    -ratio_margin $route(antenna_margin)
+check_placement -verbose
+global_connect
+
+# Detailed route
+# The run stops at the iteration limit, and a database with markers left is
+# an error, so a route that does not converge never reaches the fill stage.
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+save_checkpoint 5_route
+
+set markers [drt::detailed_route_num_drvs]
+tee -file $reports/route_antenna.txt -quiet {check_antennas -report_file $reports/route_antenna.rpt}
+set channel [open $reports/route.txt w]
+puts $channel "router_markers $markers"
+puts $channel "antenna_violations [ant::antenna_violation_count]"
+close $channel
+if {$markers > 0} {
+    error "detailed route left $markers markers, see $reports/route_drc.rpt"
+}
