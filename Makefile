@@ -223,8 +223,7 @@ $(TOP)/reports/final.png: $(TOP)/final.def $(LANE)/fec_lane.lef $(TOP)/stamps/pi
 # Every level is built to GDS first. Each run and each own check goes on after
 # a failure, so that one pass shows every miss, and the target fails at the end.
 SIGNOFF_RUN_JOBS ?= 4
-SIGNOFF_CHECKS := check-fourstate-netlists check-tm2-spacing check-clock-slew \
-    $(if $(wildcard $(STITCH)),check-scan-shift)
+SIGNOFF_CHECKS := check-fourstate-netlists check-tm2-spacing check-clock-slew scan-shift check-flat
 
 signoff: $(LANE)/final.gds $(LANE)/reports/final.png $(LANE_VIEWS) $(TOP)/final.gds $(TOP)/reports/final.png
 	@status=0; \
@@ -232,7 +231,9 @@ signoff: $(LANE)/final.gds $(LANE)/reports/final.png $(LANE_VIEWS) $(TOP)/final.
 	signoff run signoff/fec_top.toml -j $(SIGNOFF_RUN_JOBS) --out build/signoff/fec_top || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check FOURSTATE_LANE_NETLIST=$(LANE)/final.v \
-	        FOURSTATE_TOP_NETLIST=$(TOP)/final.v || { echo "FAIL $$check"; status=1; }; \
+	        FOURSTATE_TOP_NETLIST=$(TOP)/final.v \
+	        SCAN_LANE_DB=$(LANE)/final.odb SCAN_LANE_NETLIST=$(LANE)/final.v \
+	        SCAN_TOP_DB=$(TOP)/final.odb SCAN_TOP_NETLIST=$(TOP)/final.v || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -262,3 +263,4 @@ clean-top:
 -include mk/checks.mk
 -include mk/owncheck.mk
 -include mk/scan.mk
+-include mk/flat.mk

@@ -1,0 +1,43 @@
+r03: lane routed to GDS, whole sign-off run
+===========================================
+
+The lane went through the whole flow for the first time: scan stitching (two
+chains of 2075 and 2074 flops), clock tree, hold repair at the fast corner,
+routing on Metal2 to Metal5, antenna repair, fill, and a GDS. The run was made
+with 8 threads from the flow of commit 8605e28 and the RTL of b8c01a6.
+Detailed routing took about 7 minutes and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 00:48:32, elapsed time = 00:06:46, memory = 3282.65 (MB)
+
+``signoff run signoff/fec_lane.toml -j 4`` then passed every check. The only
+failures it printed were pending rows with nothing left under them, which
+were removed, and record, since runs/signoff.csv did not exist yet.
+
+====================================  =================
+Figure                                Value
+====================================  =================
+Setup slack, func, slow               +0.353 ns
+Hold slack, func, fast                +0.048 ns
+Setup slack, shift, slow              +5.923 ns
+Clock latency, slow / skew            2.04 ns / 0.40 ns
+Clock-pin slew (typical)              70 ps
+Router violations, DRC markers        0, 0
+Static IR drop                        0.067% (0.81 mV)
+Power, workload at 102.4 MHz          20.3 mW
+Placed cells, cell area               50,184, 0.770 mm²
+Utilization (signoff's, fill aside)   61.2%
+Coverage, lines / branches            99.6% / 98.9%
+Mutants, all / control                90% / 95%
+====================================  =================
+
+The cell area grew by 0.07 mm² from placement to the routed lane, mostly hold
+buffers (289 at the tree stage) and clock buffers. Signoff's utilization counts
+those too, so it reads 61% against the 53.9% of the floorplan definition.
+
+The static drop is small because signoff feeds the lane at its TopMetal1 pins.
+In the top the lane is fed through the top's grid, and the top's own drop adds
+to it.
+
+.. image:: r03_lane_final.png
+   :width: 300
