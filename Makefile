@@ -222,6 +222,7 @@ $(TOP)/reports/final.png: $(TOP)/final.def $(LANE)/fec_lane.lef $(TOP)/stamps/pi
 # Sign-off
 # Every level is built to GDS first. Each run and each own check goes on after
 # a failure, so that one pass shows every miss, and the target fails at the end.
+# The recipe calls make, so even `make -n signoff` runs it: never dry-run it.
 SIGNOFF_RUN_JOBS ?= 4
 SIGNOFF_CHECKS := check-fourstate-netlists check-tm2-spacing check-clock-slew scan-shift check-flat
 

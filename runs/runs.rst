@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run that decided something, newest last. Timing is setup at the slow
-corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty. Before the clock
-tree the clocks are ideal, so hold is not judged yet. Overflow is from the
+corner (1.08 V, 125 C) with 5% OCV and 0.3 ns uncertainty. Up to r02 the
+clocks are ideal, so hold is not judged there. Overflow is from the
 global route that the placement stage runs as an estimate. Area is the
 standard-cell area of the level's own cells after placement.
 
@@ -14,6 +14,13 @@ r01    lane    detailed placement    +0.760      0         –       0         �
 r01    top     detailed placement    +0.392      0         –       0         –      346,563
 r02    lane    detailed placement    +0.908      0         –       0         –      702,733
 r02    top     detailed placement    +0.356      0         –       0         –      346,563
+r03    lane    GDS, sign-off PASS    +0.353      0         +0.048  0         0      770,196
+r04    top     GDS, sign-off run     −0.537      −14.01    +0.007  0         0      424,602
 =====  ======  ====================  ==========  ========  ======  ========  =====  ============
 
-Records: :doc:`r01_first_placement`, :doc:`r02_lane_widened`.
+From r03 on the figures are sign-off's, with extracted parasitics: setup at
+the slow corner, hold at the fast one, DRC markers from the kit's deck, and
+the area of every placed cell (fill aside).
+
+Records: :doc:`r01_first_placement`, :doc:`r02_lane_widened`,
+:doc:`r03_lane_signoff`, :doc:`r04_top_signoff`.
