@@ -16,6 +16,7 @@ r02    lane    detailed placement    +0.908      0         –       0         �
 r02    top     detailed placement    +0.356      0         –       0         –      346,563
 r03    lane    GDS, sign-off PASS    +0.353      0         +0.048  0         0      770,196
 r04    top     GDS, sign-off run     −0.537      −14.01    +0.007  0         0      424,602
+r05    top     ECO placed, no route  –           –         –       –         –      –
 =====  ======  ====================  ==========  ========  ======  ========  =====  ============
 
 From r03 on the figures are sign-off's, with extracted parasitics: setup at
@@ -23,4 +24,4 @@ the slow corner, hold at the fast one, DRC markers from the kit's deck, and
 the area of every placed cell (fill aside).
 
 Records: :doc:`r01_first_placement`, :doc:`r02_lane_widened`,
-:doc:`r03_lane_signoff`, :doc:`r04_top_signoff`.
+:doc:`r03_lane_signoff`, :doc:`r04_top_signoff`, :doc:`r05_top_eco_attempt`.
