@@ -41,3 +41,20 @@ to it.
 
 .. image:: r03_lane_final.png
    :width: 300
+
+The mutants check left four survivors, and none of them changes what the lane
+shows at its ports, so no test can catch them. The proofs that would replace
+them did not finish within their minute.
+
+========================================  ==============================================
+Survivor                                  Why no port shows it
+========================================  ==============================================
+``fec_lane_control.v:324``,               ``bm_erasure`` only feeds the key equation,
+``phase == PHASE_BM`` stuck at 1           whose registers load only in that phase
+``fec_gf_alpha_power.v:23``, bit 11 of    the index is at most 2040, so bit 11 is always
+the table index inverted                  0 and the inverted read falls past the table
+``fec_ranker.v:72``, ``next_locator``     it is read only after a first byte, which
+never reset                               loads it
+``fec_chien_forney.v:36``, ``step``       a power-only clock-gate enable; extra steps
+stuck at 1 in the search gate enable      between searches are reloaded at the next load
+========================================  ==============================================
