@@ -47,19 +47,32 @@ proc read_libraries {corners} {
     }
 }
 
-proc set_parasitics {} {
+# Wire parasitics for each loaded corner
+# Sign-off extracts the routed layout with the kit's rules and scales the
+# capacitance to the corner: max RC at slow, min RC at fast. The layer values
+# here are the platform's correlation, so a level can scale them per corner
+# (route(cap_scale)) to read what sign-off will read. A corner without an
+# entry keeps the platform's values.
+proc set_parasitics {{corners slow}} {
     global kit route
-    dict for {layer values} $kit(layer_rc) {
-        set_layer_rc -layer $layer -resistance [dict get $values res] \
-            -capacitance [dict get $values cap]
-    }
-    dict for {via values} $kit(via_rc) {
-        if {$via ne "Cont"} {
-            set_layer_rc -via $via -resistance [dict get $values res]
+    foreach corner $corners {
+        set scale 1.0
+        if {[info exists route(cap_scale)] && [dict exists $route(cap_scale) $corner]} {
+            set scale [dict get $route(cap_scale) $corner]
         }
+        set which [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        dict for {layer values} $kit(layer_rc) {
+            set_layer_rc {*}$which -layer $layer -resistance [dict get $values res] \
+                -capacitance [expr {[dict get $values cap] * $scale}]
+        }
+        dict for {via values} $kit(via_rc) {
+            if {$via ne "Cont"} {
+                set_layer_rc {*}$which -via $via -resistance [dict get $values res]
+            }
+        }
+        set_wire_rc {*}$which -signal -layers $route(wire_rc_signal)
+        set_wire_rc {*}$which -clock -layers $route(wire_rc_clock)
     }
-    set_wire_rc -signal -layers $route(wire_rc_signal)
-    set_wire_rc -clock -layers $route(wire_rc_clock)
 }
 
 # A constraint that matches nothing stops the stage
@@ -96,7 +109,7 @@ proc open_checkpoint {name {corners slow}} {
     read_libraries $corners
     read_db $build/$name.odb
     read_constraints
-    set_parasitics
+    set_parasitics $corners
     set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
     set_dont_use $kit(dont_use)
 }

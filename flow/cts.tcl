@@ -48,6 +48,70 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock buffers added to keep the fanout limit: $split"
+
+# Wide leaves
+# A gated branch with few registers spread along the strip ends in leaves
+# whose sinks lie hundreds of um apart, since the builder stops dividing at
+# the cluster size, and their far clock pins then miss the slew limit. Where a
+# level sets cts(leaf_span), the loads of each clock buffer are divided by
+# position (halving along the longer side) until every group spans at most
+# that much (width plus height), and each group gets a buffer of its own.
+proc span_groups {loads span} {
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || $width + $height <= $span} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [span_groups [lrange $sorted $half end] $span]]
+}
+set spread 0
+if {[info exists cts(leaf_span)]} {
+    set span [expr {round($cts(leaf_span) * 1000)}]
+    # The timer's own objects are used, since the names of gated branches
+    # carry escaped brackets that a pattern would have to escape again
+    set leaf_nets {}
+    foreach pattern {clkbuf_* delaybuf_* clksplit_*} {
+        foreach driver [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "direction == output"] {
+            lappend leaf_nets [get_nets -of_objects $driver]
+        }
+    }
+    foreach net $leaf_nets {
+        # Leaves only: a net into other tree buffers or into a block's clock
+        # pin is part of the balanced trunk and stays as built
+        set loads {}
+        set leaf 1
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set sink [[sta::sta_to_db_pin $pin] getInst]
+            if {[[$sink getMaster] isBlock] || [regexp {^(clkbuf|delaybuf|clksplit|clkspan)_} [$sink getName]]} {
+                set leaf 0
+                break
+            }
+            lassign [$sink getLocation] x y
+            lappend loads [list $x $y $pin]
+        }
+        if {!$leaf || [llength $loads] < 2} {
+            continue
+        }
+        set groups [span_groups $loads $span]
+        if {[llength $groups] < 2} {
+            continue
+        }
+        foreach group $groups {
+            set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group] / 1000.0}]
+            set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group] / 1000.0}]
+            insert_buffer -buffer_cell $cts(leaf_buffer) -net $net \
+                -load_pins [lmap entry $group {lindex $entry 2}] -location [list $x $y] \
+                -buffer_name clkspan_$spread -net_name clknet_span_$spread
+            incr spread
+        }
+    }
+}
+puts "clock buffers added to keep leaves within their span: $spread"
 detailed_placement
 
 # Port budgets follow the tree
@@ -61,9 +125,10 @@ tee -file $reports/cts_skew.txt -quiet {report_clock_skew -digits 3}
 tee -file $reports/cts_latency.txt -quiet {report_clock_latency -digits 3}
 
 # Setup and hold repair
-repair_design
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $cts(hold_setup_margin) \
+    -max_buffer_percent $cts(hold_buffer_percent)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -38,6 +38,9 @@ set place(timing_driven) 1
 set place(clean_setup) 1
 # Setup is repaired to 0.3 ns of slack, since the clock tree and routing take some back
 set place(setup_margin) 0.3
+# Slew and capacitance are repaired to the limits themselves (the tool's default)
+set place(slew_margin) 0
+set place(cap_margin) 0
 
 # Clock tree
 # Liberty's fanout limit of 8 holds on clock nets too, so a leaf cluster has
@@ -53,6 +56,8 @@ set cts(setup_margin) 0.1
 # A hold margin of 0.03 ns is used up by extraction, so repair aims at 0.08
 set cts(hold_margin) 0.08
 set cts(hold_buffer_percent) 5
+# Hold repair may use all the setup slack (the tool's default)
+set cts(hold_setup_margin) 0.0
 
 # Routing
 # Metal1 is left to the cells' pins and rails
@@ -67,6 +72,10 @@ set route(end_iteration) 30
 # Slack at global route reads about 0.6 ns below the extracted figure
 set route(stop_setup_ns) -0.3
 set route(stop_hold_ns) -0.05
+# Setup is repaired at global route to zero slack
+set route(setup_margin) 0.0
+# The lane met its electrical limits at sign-off without a repair at global route (r03)
+set route(repair_design) 0
 set route(congestion_iterations) 50
 set route(antenna_cell) {sg13g2_antennanp A}
 set route(antenna_iterations) 5

@@ -46,6 +46,11 @@ set place(timing_driven) 1
 set place(clean_setup) 0
 # Setup is repaired to 0.3 ns of slack, since the clock tree and routing take some back
 set place(setup_margin) 0.3
+# Routing lengthens the nets to the memories' pin rows, and the routed top of
+# r04 missed the memories' slew (0.823 against 0.595 ns) and capacitance
+# (85 against 64 fF) limits, so repair aims 20% inside both
+set place(slew_margin) 20
+set place(cap_margin) 20
 
 # Clock tree
 # Liberty's fanout limit of 8 holds on clock nets too, so a leaf cluster has
@@ -57,23 +62,52 @@ set cts(cluster_diameter) 60
 set cts(buffer_distance) 100
 set cts(buffer_pins) {A X}
 set cts(max_fanout) 8
-set cts(setup_margin) 0.1
+# Routing takes back some of the slack that the tree step leaves
+set cts(setup_margin) 0.2
 # A hold margin of 0.03 ns is used up by extraction, so repair aims at 0.08
 set cts(hold_margin) 0.08
 set cts(hold_buffer_percent) 5
+# In r06 a hold buffer at the input stage's byte count, which feeds both a
+# memory address (hold) and the write enable (setup), left the enable 0.06 ns
+# short at sign-off; hold repair keeps this much setup slack
+set cts(hold_setup_margin) 0.2
+# The burst queue's and the configuration's gated branches hold 23 or 24
+# registers each, spread along the strip, and r04 left leaves of up to 1 mm
+# whose far clock pins reached 244 ps at typical. Leaves wider than this
+# (width plus height, in um) are divided by position.
+set cts(leaf_span) 300
+set cts(leaf_buffer) sg13g2_buf_8
+
+# Wire capacitance against sign-off's extraction
+# Sign-off scales the extracted capacitance by 1.12 at slow (max RC) and by
+# 0.88 at fast (min RC). On the routed top of r04 the extraction's nominal
+# capacitance stood above the flow's placement estimate by a median of 7%
+# (13% on nets of 30 to 100 fF, 18% above 100 fF), and the lookup path that
+# the flow read at +0.19 ns missed by 0.54 ns at sign-off. The flow therefore
+# reads 1.12 x 1.05 at slow, 1.05 at typical, and 0.88 at fast, where less
+# capacitance is the pessimistic side for hold.
+set route(cap_scale) {slow 1.176 typ 1.05 fast 0.88}
 
 # Routing
 set route(signal_layers) Metal2-TopMetal2
 set route(clock_layers) Metal2-TopMetal2
 set route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
 set route(wire_rc_signal) {Metal2 Metal3}
-set route(wire_rc_clock) {Metal4 Metal5}
+# Half the routed clock wiring of r06 lay on Metal2 and Metal3 (146 of 291 mm),
+# so clock wires are estimated with all four layers. With Metal4 and Metal5
+# alone the memories' clock pins read 0.12 ns early at fast against
+# sign-off's extraction.
+set route(wire_rc_clock) {Metal2 Metal3 Metal4 Metal5}
 
 # The router stops here, and a run with markers left fails
 set route(end_iteration) 30
 # Slack at global route reads about 0.6 ns below the extracted figure
 set route(stop_setup_ns) -0.3
 set route(stop_hold_ns) -0.05
+# Setup is repaired at global route to this slack: in r06 the write enable
+# read +0.14 ns there and -0.06 ns at sign-off
+set route(setup_margin) 0.2
+set route(repair_design) 1
 set route(congestion_iterations) 50
 set route(antenna_cell) {sg13g2_antennanp A}
 set route(antenna_iterations) 5

@@ -3,7 +3,7 @@ open_checkpoint 3_stitch
 
 # Electrical repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 detailed_placement
 estimate_parasitics -placement
 

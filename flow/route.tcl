@@ -58,11 +58,17 @@ report_stage groute_cts
 
 # Repair at global route
 # Only where the routed estimate still misses, because every change here
-# reroutes the touched nets.
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+# reroutes the touched nets. A level that sets route(repair_design) also has
+# its slew and capacitance repaired on the routed estimate, since routing
+# detours lengthen nets after the placement estimate was met.
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $route(repair_design)} {
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100
-    repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+    if {$route(repair_design)} {
+        repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+    }
+    repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
+    repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $cts(hold_setup_margin) \
+        -max_buffer_percent $cts(hold_buffer_percent)
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
     estimate_parasitics -global_routing
