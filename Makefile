@@ -2,8 +2,16 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := lane-place
 
+# Thread counts
+# OpenROAD's placement and routing give the same result only at the same
+# thread count, so each level is pinned to the count that its sign-off run was
+# built with: the lane at 8 (r03), the top at 6 (r07). NUM_THREADS serves the
+# other tools.
 NUM_THREADS ?= 8
 export NUM_THREADS
+LANE_THREADS ?= 8
+TOP_THREADS ?= 6
+stage_threads = $(if $(filter fec_top,$(notdir $(1))),$(TOP_THREADS),$(LANE_THREADS))
 
 RTL := $(sort $(wildcard rtl/*.v))
 RTL_HEADERS := $(wildcard rtl/*.vh)
@@ -79,8 +87,9 @@ sources.fec_top.stream := flow/stream.py
 define openroad_stage
 	@mkdir -p $(1)/logs
 	@echo "$(notdir $(1)) $(2)"
-	@FLOW_LEVEL=$(notdir $(1)) FLOW_SDC=$(3) $(4) /usr/bin/time -f "$(2) %e s %M kB" -o $(1)/logs/$(2).time \
-	    openroad -no_init -exit -threads $(NUM_THREADS) $(5) > $(1)/logs/$(2).log 2>&1 \
+	@FLOW_LEVEL=$(notdir $(1)) FLOW_SDC=$(3) NUM_THREADS=$(call stage_threads,$(1)) $(4) \
+	    /usr/bin/time -f "$(2) %e s %M kB" -o $(1)/logs/$(2).time \
+	    openroad -no_init -exit -threads $(call stage_threads,$(1)) $(5) > $(1)/logs/$(2).log 2>&1 \
 	    || { tail -n 30 $(1)/logs/$(2).log; exit 1; }
 	@cat $(1)/logs/$(2).time
 endef
