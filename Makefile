@@ -233,7 +233,7 @@ $(TOP)/reports/final.png: $(TOP)/final.def $(LANE)/fec_lane.lef $(TOP)/stamps/pi
 # a failure, so that one pass shows every miss, and the target fails at the end.
 # The recipe calls make, so even `make -n signoff` runs it: never dry-run it.
 SIGNOFF_RUN_JOBS ?= 4
-SIGNOFF_CHECKS := check-fourstate-netlists check-tm2-spacing check-clock-slew scan-shift check-flat
+SIGNOFF_CHECKS := check-fourstate-netlists check-tm2-spacing check-clock-slew scan-shift check-flat check-flat-platform
 
 signoff: $(LANE)/final.gds $(LANE)/reports/final.png $(LANE_VIEWS) $(TOP)/final.gds $(TOP)/reports/final.png
 	@status=0; \

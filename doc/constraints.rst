@@ -237,3 +237,32 @@ simulation, not by this check. ``make check-floorplan-faults`` shows the check
 failing: it moves ``dsp_valid`` to the south edge in a copy of the lane's
 database, and raises the signal layers to TopMetal1 in a copy of the lane's
 settings, and passes only if the check reports each fault.
+
+What the flow reads against sign-off
+------------------------------------
+
+The flow repairs timing on its own estimates, and sign-off times the
+extracted layout. The top's first routed run (r04) passed placement with
++0.36 ns and missed setup by 0.54 ns at sign-off, so the top's flow now reads
+closer to sign-off (``flow/fec_top.settings.tcl``, runs r06 and r07):
+
+- Wire capacitance per corner (``route(cap_scale)``): sign-off scales the
+  kit's nominal extraction by 1.12 at slow and 0.88 at fast, and the nominal
+  extraction stood 7 to 18% above the flow's placement estimate on r04's nets.
+  The top reads 1.176 at slow, 1.05 at typical and 0.88 at fast.
+- Clock wires are estimated on Metal2 to Metal5, where r06 routed them (half
+  on Metal2 and Metal3).
+- Slew and capacitance are repaired 20% inside their limits, at placement,
+  after the tree and again at global route, for the buffer memories' pins.
+- Setup is repaired to 0.2 ns at global route, and hold repair keeps 0.2 ns
+  of setup slack.
+
+The lane keeps the flow it was signed off with (r03), which reads the
+platform's values. Two gaps remain open (run r08): the platform's Metal5
+capacitance is about half of what sign-off extracts (0.086 against
+0.200 fF/µm in a fit over 6,618 nets), which makes global route read long
+Metal5 nets as fast, and the memories' data pins keep only 9 ps of hold at
+sign-off in r07, since their clock pins arrive about 0.07 ns later with
+extracted wires than the flow estimates.
+
+None of this enters the SDC files: sign-off reads them as committed.

@@ -98,7 +98,11 @@ plusarg. A cover marked planned has not passed yet.
      - The top's sinks are the four A_CLK pins, its own registers and gates,
        and the four lane clk pins. A_BIST_CLK is tied low in the SRAM
        wrappers.
-     - The top's clock-tree report (planned). The tie is in
+     - The top's tree in run r07 (sign-off's clocks check): 3,269 clock
+       pins from the corridor clk pin, that is the 3,253 registers, 8 lockup
+       latches, the four A_CLK pins and the four lane clk pins, with the 84
+       clock gates between; mean register arrival 3.69 ns and port-register
+       skew 0.275 ns at slow, clock-pin slew 87.6 ps at typical. The tie is in
        ``rtl/fec_sram_1024x64.v`` and ``rtl/fec_sram_256x48.v``.
    * - DR-8
      - At T = 1 the trials erase 0, 1 and 1 bytes. None of them can succeed

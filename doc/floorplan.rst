@@ -334,3 +334,20 @@ Placed timing
 Placed timing at the slow corner, with scan flops, clock gates, OCV and
 uncertainty, must come within 5% of the period (0.49 ns) before routing
 starts, on both levels.
+
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit b8c01a6 (see the README). These outlines are the
+floorplan that the outline target holds from then on, as sign-off's placement
+check measured them on the routed levels (lane: run r03; top: run r07).
+
+=========  ======================  =========================  ================  ================
+Level      Die (µm)                Core (µm)                  Die area (mm²)    Core area (mm²)
+=========  ======================  =========================  ================  ================
+fec_lane   969.60 × 1,440.18       960.00 × 1,432.62          1.396             1.375
+fec_top    4,090.08 × 2,094.12     4,040.16 × 2,041.20        8.565             8.247
+=========  ======================  =========================  ================  ================
+
+The top's die is 1.95 times as wide as it is tall. Its core holds the four
+lanes (5.59 mm²), the four buffer memories and the logic strip.

@@ -16,7 +16,7 @@ FLAT_PLACED_TOP_DB ?= build/fec_top/3_place.odb
 FLAT_PLACED := $(FLAT)/placed
 FLAT_FAULTS := $(FLAT)/faults
 
-.PHONY: check-flat check-flat-placed flat-placed-views check-flat-faults
+.PHONY: check-flat check-flat-platform check-flat-placed flat-placed-views check-flat-faults
 
 # One session
 # $(1) folder, $(2) session such as func_slow, $(3) further variables. The
@@ -39,6 +39,13 @@ check-flat:
 	done; \
 	test -z "$$failed" || { echo "flat timing failed in$$failed"; exit 1; }; \
 	echo "flat timing passed in every mode and corner"
+
+# The same with the Liberty copies that sign-off times with
+# check-flat reads the kit's own views (the flow's); this one reads what the
+# levels' own figures came from, so its flat-own column shows the hierarchy
+# alone.
+check-flat-platform:
+	@FLAT_LIBERTY=platform $(MAKE) --no-print-directory check-flat FLAT=$(FLAT)/platform
 
 # Placed levels
 # Ideal clocks and parasitics estimated from placement, setup only, because

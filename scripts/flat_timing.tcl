@@ -59,11 +59,30 @@ if {$clocks ni {propagated ideal}} {
 }
 
 # Inputs
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$memory_corner.lib \
-    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$memory_corner.lib]
+# Liberty: "kit" reads the PDK's own views, which the flow repairs against;
+# "platform" reads the copies under the flow platform, which sign-off times
+# with, so that the flat figures compare like with like against the levels'
+# own. The two differ in the standard cells (revisions 0.1.4 and 0.1.3).
+set liberty [setting LIBERTY kit]
+switch $liberty {
+    kit {
+        set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+        set libraries [list \
+            $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib \
+            $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$memory_corner.lib \
+            $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$memory_corner.lib]
+    }
+    platform {
+        set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+        set libraries [list \
+            $platform/sg13g2_stdcell_$cell_corner.lib \
+            $platform/RM_IHPSG13_1P_1024x64_c2_bm_bist_$memory_corner.lib \
+            $platform/RM_IHPSG13_1P_256x48_c2_bm_bist_$memory_corner.lib]
+    }
+    default {
+        error "FLAT_LIBERTY must be kit or platform, not $liberty"
+    }
+}
 set lane_netlist [setting LANE_NETLIST build/fec_lane/final.v]
 set top_netlist [setting TOP_NETLIST build/fec_top/final.v]
 # A folder of parasitics holds one SPEF for each of sign-off's corners
@@ -90,7 +109,7 @@ if {[llength $failures]} {
     finish
 }
 file mkdir $report
-puts "mode $mode, corner $signoff_corner, $check_name, clocks $clocks"
+puts "mode $mode, corner $signoff_corner, $check_name, clocks $clocks, liberty $liberty"
 
 # Levels' own figures
 # A sign-off report gives the slack of each mode and corner, and a flow summary
