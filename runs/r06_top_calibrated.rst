@@ -1,5 +1,5 @@
 r06: top rebuilt with the flow's wire capacitance matched to sign-off
-====================================================================
+=====================================================================
 
 r04 left three misses at the top. Reading its reports and sign-off's
 extraction gave one cause for two of them, and a second for the third:

@@ -35,7 +35,43 @@ where sign-off reads +0.009 ns. The next run (r08) repairs hold at the four
 memories' clock pins against 0.15 ns of uncertainty in the flow (the SDC's
 0.05 ns plus 0.10 ns), which leaves setup untouched.
 
-A whole sign-off run on this GDS was started as well; its LVS and levels
-checks could not find the lane's sign-off report in this build folder (an
-unfinished lane run had been left under ``build/signoff/fec_lane``), so it is
-not the record. The flow moved on to r08 before it ended.
+Whole sign-off run
+------------------
+
+``signoff run signoff/fec_top.toml -j 4 --record`` on the same GDS, in the
+main build folder (the lane's report found under ``build/signoff/fec_lane``):
+30 checks passed, among them bench, coverage, mutants, gatesim, equivalence
+with the RTL, crossings, placement, macros, grid, routing, antenna, power, IR,
+DRC, LVS, every timing group and levels. The one failure was the check
+``record``, only because the pending row ``fec_top:record`` was still listed
+(nothing failed under it); the run wrote the top's 20 figures to
+``runs/signoff.csv``, and the row was removed.
+
+================================  ==============================
+Figure                            r07
+================================  ==============================
+Setup slack, func, slow           +0.262 ns
+Hold slack, fast                  +0.009 ns
+Clock latency, slow / skew        3.69 ns / 0.69 ns
+Port-register skew, slow          0.275 ns (at most 0.5)
+Clock-pin slew, typical           87.6 ps (at most 150)
+DRC markers (kit deck, 862 rules) 0
+Static IR drop (top's own)        0.096% (1.15 mV)
+Power, workload, typical          108.2 mW (clock 10.5 mW)
+Placed cells (top's own)          23,407, 0.443 mm²
+Wire length, vias                 2,018,800 µm, 176,534
+Coverage, lines / branches        99.0% / 98.5%
+Mutants, all / control            100% / 100%
+================================  ==============================
+
+The project's own checks on this layout (run by hand on the main build, with
+the parasitics of the timing run above): the clock-pin slew check fails on 8
+clock-path pins over the SDC's 0.25 ns limit, the lane clk pins
+``u_lane2/clk`` (0.400 ns at slow) and ``u_lane0/clk`` (0.307 ns) and four
+tree buffer inputs up to 0.269 ns; flat timing with the PDK's own Liberty
+views fails inside the top (setup −0.017 ns at ``u_bank0`` ``A_MEN``, hold
+−0.036 ns at ``u_bank1`` ``A_DIN[32]``), and with the platform copies that
+sign-off times with it equals the top's own figures and passes.
+
+.. image:: r07_top_final.png
+   :width: 600
