@@ -55,7 +55,7 @@ Hold slack, fast                  +0.009 ns
 Clock latency, slow / skew        3.69 ns / 0.69 ns
 Port-register skew, slow          0.275 ns (at most 0.5)
 Clock-pin slew, typical           87.6 ps (at most 150)
-DRC markers (kit deck, 862 rules) 0
+DRC markers, 862 rules            0
 Static IR drop (top's own)        0.096% (1.15 mV)
 Power, workload, typical          108.2 mW (clock 10.5 mW)
 Placed cells (top's own)          23,407, 0.443 mm²
