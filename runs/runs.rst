@@ -17,11 +17,20 @@ r02    top     detailed placement    +0.356      0         –       0         �
 r03    lane    GDS, sign-off PASS    +0.353      0         +0.048  0         0      770,196
 r04    top     GDS, sign-off run     −0.537      −14.01    +0.007  0         0      424,602
 r05    top     ECO placed, no route  –           –         –       –         –      –
+r06    top     GDS, timing checks    −0.062      −0.062    −0.003  0         –      –
+r07    top     GDS, sign-off pass    +0.262      0         +0.009  0         0      443,191
+r08    top     GDS, timing checks    −0.331      −0.520    +0.059  0         –      –
 =====  ======  ====================  ==========  ========  ======  ========  =====  ============
 
 From r03 on the figures are sign-off's, with extracted parasitics: setup at
 the slow corner, hold at the fast one, DRC markers from the kit's deck, and
 the area of every placed cell (fill aside).
 
+r06 to r08 were judged by sign-off's timing checks alone
+(``signoff run --only timing``) before a whole run; r07's whole run passed.
+r08 was an experiment on a copy of the build and was not kept.
+
 Records: :doc:`r01_first_placement`, :doc:`r02_lane_widened`,
-:doc:`r03_lane_signoff`, :doc:`r04_top_signoff`, :doc:`r05_top_eco_attempt`.
+:doc:`r03_lane_signoff`, :doc:`r04_top_signoff`, :doc:`r05_top_eco_attempt`,
+:doc:`r06_top_calibrated`, :doc:`r07_top_timing_met`,
+:doc:`r08_top_memory_hold`.

@@ -9,39 +9,41 @@ quarter, a half and three quarters of its parity count erased, taking the
 least reliable bytes. Corrected information bytes go to the MAC in arrival
 order, with a status word for every codeword.
 
-<img src="runs/r04_top_final.png" width="480" alt="fec_top routed, run r04">
+<img src="runs/r07_top_final.png" width="480" alt="fec_top routed, run r07">
 
-*fec_top routed (run r04): buffer macros along the north edge, the logic
+*fec_top routed (run r07): buffer macros along the north edge, the logic
 strip, and the four lanes along the south edge.*
 
 ## Targets and results
 
-The lane is signed off: `signoff run signoff/fec_lane.toml` gives SIGNOFF PASS
-(run r03, recorded in `runs/signoff.csv`). The top is routed to GDS and passes
-every sign-off check but three, so the design as a whole is **not signed
-off**. Layout figures come from the flow of commit 8605e28 (runs r03 and r04),
+Both levels pass the machine's `signoff` whole: the lane in run r03 (SIGNOFF
+PASS, repeated from a clean checkout) and the top in run r07 (every check
+passes; the run also wrote the top's figures to `runs/signoff.csv`). Two of
+the project's own checks still miss on the top (below), so the design is
+**not signed off** by the requirements' rule, which asks for those to pass
+too. Layout figures come from the flow of commit ddfd1d2 (runs r03 and r07),
 bench figures from the same runs. Timing is sign-off's, with extracted
 parasitics and 5% OCV: setup at slow (1.08 V, 125 C), hold at fast.
 
 | Target | Required | fec_lane | fec_top | Source |
 |---|---|---|---|---|
-| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.353 ns | **−0.537 ns**, 65 endpoints | r03, r04 |
-| Hold, fast corner | ≥ 0 | +0.048 ns | +0.007 ns | r03, r04 |
-| Shift mode (50 ns) | slack ≥ 0 | +5.92 / +0.048 ns | met | r03, r04 |
-| Clock-pin slew, typical | ≤ 150 ps | 70 ps | **243.6 ps** on 23 pins | r03, r04 |
-| Slew, capacitance, fanout | kit and SDC limits | met | **25 SRAM pins over** | r03, r04 |
-| DRC, LVS, antennas, routing | clean | clean | clean | r03, r04 |
-| Static IR drop | 1.5% a level | 0.067% | 0.071% | r03, r04 |
-| Power, workload | – | 20.35 mW | 107.8 mW with the lanes | r03, r04 |
+| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.353 ns | +0.262 ns | r03, r07 |
+| Hold, fast corner | ≥ 0 | +0.048 ns | +0.009 ns | r03, r07 |
+| Shift mode (50 ns) | slack ≥ 0 | met | +1.138 / +0.009 ns | r03, r07 |
+| Clock-pin slew, typical | ≤ 150 ps | 70 ps | 87.6 ps | r03, r07 |
+| Slew, capacitance, fanout | kit and SDC limits | met | met | r03, r07 |
+| DRC, LVS, antennas, routing | clean | clean | clean | r03, r07 |
+| Static IR drop | 1.5% a level | 0.067% | 0.096% | r03, r07 |
+| Power, workload | – | 20.35 mW | 108.2 mW with the lanes | r03, r07 |
 | Throughput, workload run | 2.0 bytes a cycle | – | 2.000 | `fec_top_tb` workload |
 | Lane latency, idle lane | ≤ 720 cycles | 478 | – | `fec_lane_tb` latency |
-| Coverage, lines / branches | 90% / 90% | 99.6% / 98.9% | 99.0% / 98.5% | r03, r04 |
-| Mutants, all / control | 85% / 70% | 90% / 95% | 100% / 100% | r03, r04 |
+| Coverage, lines / branches | 90% / 90% | 99.6% / 98.9% | 99.0% / 98.5% | r03, r07 |
+| Mutants, all / control | 85% / 70% | 90% / 95% | 100% / 100% | r03, r07 |
 | Logic cells (planned 20,000 / 12,000) | size check ≤ 1.5 × limit | 43,056 | 14,314 | synthesis |
-| Placed cells (planned about 92,000 in all) | – | 50,184 each | 22,498 own, 223,234 in all | r03, r04 |
+| Placed cells (planned about 92,000 in all) | – | 50,184 each | 23,407 own, 224,143 in all | r03, r07 |
 | CHIEN_POSITIONS | 4 to 8 | 4 (TRIALS_MAX 3) | – | specification |
 | Utilization at the floorplan | 54% / 52% | 53.87% | 51.79% | r02 |
-| Outline | top about 2:1 | 969.6 × 1,440.2 µm | 4,090 × 2,094 µm, 1.95:1 | r02 |
+| Outline | top about 2:1 | 969.6 × 1,440.2 µm | 4,090 × 2,094 µm, 1.95:1 | r03, r07 |
 | Channels between lanes | ≤ 40 µm | – | 39.84 µm | r02 |
 
 The rates of the other burst shapes are in `doc/rates.rst` and measured by the
@@ -55,33 +57,58 @@ Closed: the specification and interface, the reference model, the RTL of both
 levels at full size, both testbenches (every run passes, the top one with a
 cycle comparison against the model), coverage and mutants at both levels,
 constraints of both modes, the flow from RTL to GDS at both levels with scan
-chains, clock trees and routed lane views, the lane's sign-off, and the
+chains, clock trees and routed lane views, sign-off of both levels, and the
 project's own checks, each written and seen to fail on a bad input (four-state
 reset run, scan shift through every chain, flat timing, TopMetal2 spacing,
 clock-pin slew, floorplan and scan targets).
 
+How the top closed (runs r04 to r07, `doc/constraints.rst`, What the flow
+reads against sign-off): the flow's wire capacitance is scaled per corner as
+sign-off extracts it (1.12 at slow, 0.88 at fast, plus 5% measured on r04),
+clock leaves wider than 300 µm are divided by position, slew and load are
+repaired 20% inside the limits of the buffer memories' pins, and setup is
+repaired to 0.2 ns at global route. No RTL change was needed. The lane keeps
+the flow it was signed off with; rebuilt with the current scripts, it gives
+the same database, byte for byte.
+
 Open, each in `signoff/pending` with its figure:
 
-- top setup, −0.537 ns on the configuration lookup into the input stage;
-- top slew and load on 25 data pins of the buffer SRAMs;
-- top clock-pin slew of 243.6 ps at typical behind the burst queue's clock gates;
-- the top's entry in `runs/signoff.csv`, which waits for its pass.
+- the project's clock-pin slew check on the top: 8 clock-path pins over the
+  SDC's 0.25 ns limit, the clk pins of lanes 2 and 0 (0.400 and 0.307 ns at
+  slow) and four tree buffer inputs up to 0.269 ns; the register clock pins
+  pass;
+- flat timing with the PDK's own standard-cell Liberty (revision 0.1.4), which
+  the flow repairs against: setup −0.017 ns and hold −0.036 ns at the buffer
+  memories inside the top. Sign-off times with the flow platform's copies
+  (revision 0.1.3); with those, flat timing equals each level's own figures
+  and every crossing into the lanes passes (`make check-flat-platform`).
 
-- the project's clock-pin slew check on the routed top, 29 pins over its
-  0.25 ns clock-path limit (the lane passes);
-- flat timing across the levels, run only on an earlier extraction of the top.
+Weak spots found and not yet fixed (runs r07 and r08): the top's hold margin
+at the buffer memories' data pins is 9 ps, because their clock pins arrive
+about 0.07 ns later with extracted wires than the flow estimates; the
+platform's Metal5 capacitance is about half of what sign-off extracts, so
+global route reads long nets as fast; and a hold buffer on the input stage's
+byte count can land on the write enable's path (it did at 8 threads, r08).
+The flow's results repeat only at the same thread count, so the Makefile
+pins the lane at 8 threads and the top at 6.
 
-The three sign-off misses are for an ECO stage on the routed top. A first
-attempt (run r05, `flow/fec_top.eco.tcl`, not yet a make stage) placed its
-fixes but did not route. On the final netlists the four-state run passes at
-both levels and the TopMetal2 spacing check passes on the top's GDS. The RTL is
-not frozen.
+## RTL freeze
+
+The RTL is frozen at commit b8c01a6 (the last change to `rtl/`). From then on
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit. The outlines at freeze, which the outline target holds
+(`doc/floorplan.rst`, Outlines at RTL freeze):
+
+| Level | Die | Core |
+|---|---|---|
+| fec_lane | 969.60 × 1,440.18 µm (1.396 mm²) | 960.00 × 1,432.62 µm (1.375 mm²) |
+| fec_top | 4,090.08 × 2,094.12 µm (8.565 mm²) | 4,040.16 × 2,041.20 µm (8.247 mm²) |
 
 The planned sizes of the requirements are 20,000 lane cells, 12,000 top cells
 and about 92,000 placed cells in all. The locked limits carry 40,000 and
 24,000. The lane came out at 43,056 logic cells and 50,184 placed cells because
 its key equation is inversionless with erasures (`doc/floorplan.rst`, Outlines
-from the first synthesis), so the block holds about 223,000 placed cells, over
+from the first synthesis), so the block holds about 224,000 placed cells, over
 twice the customer's figure. CHIEN_POSITIONS stays at 4, the smallest value
 that keeps three trials.
 
@@ -98,5 +125,11 @@ committed.
 | `make signoff` | every level from the RTL to GDS, then `signoff` at both levels and the project's own checks on the final netlists (hours; never run it with `-n`) |
 | `make lane-final lane-abstract top-final` | both levels to routed databases and GDS |
 | `make check-kit` | the withdrawn 2048x64 SRAM must fail to link |
+
+The flow runs OpenROAD at 8 threads for the lane and 6 for the top
+(`LANE_THREADS`, `TOP_THREADS`); another count gives another layout. A stage
+is redone when the content of its scripts and inputs changes, not their dates.
+`make signoff` keeps going after a failed check and fails at the end, so one
+pass shows every miss.
 
 Documents are in `doc/` (start with `doc/index.rst`), run records in `runs/`.
