@@ -256,13 +256,17 @@ closer to sign-off (``flow/fec_top.settings.tcl``, runs r06 and r07):
   after the tree and again at global route, for the buffer memories' pins.
 - Setup is repaired to 0.2 ns at global route, and hold repair keeps 0.2 ns
   of setup slack.
+- A lane clock pin more than 250 µm from its driver gets a ``buf_16`` beside
+  it (r10): in r07 one buffer drove two lane clk pins 700 and 800 µm away.
 
 The lane keeps the flow it was signed off with (r03), which reads the
-platform's values. Two gaps remain open (run r08): the platform's Metal5
+platform's values. Two gaps remain open: the platform's Metal5
 capacitance is about half of what sign-off extracts (0.086 against
-0.200 fF/µm in a fit over 6,618 nets), which makes global route read long
-Metal5 nets as fast, and the memories' data pins keep only 9 ps of hold at
-sign-off in r07, since their clock pins arrive about 0.07 ns later with
-extracted wires than the flow estimates.
+0.200 fF/µm in a fit over 6,618 nets of r08), which makes global route read
+long Metal5 nets as fast; and the flow repairs against the PDK's own
+standard-cell Liberty (revision 0.1.4) while sign-off times with the flow
+platform's copies (revision 0.1.3), so the two read the same layout
+differently (flat timing of r10: +0.068 ns setup and +0.001 ns hold on the
+PDK's views, against sign-off's +0.198 and +0.054 ns).
 
 None of this enters the SDC files: sign-off reads them as committed.

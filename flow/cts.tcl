@@ -112,6 +112,56 @@ if {[info exists cts(leaf_span)]} {
     }
 }
 puts "clock buffers added to keep leaves within their span: $spread"
+
+# Block clock pins
+# The macro tree reaches the lanes' and memories' clock pins over long
+# branches, and in r07 one buf_16 drove two lane clk pins 700 and 800 um away
+# (0.400 ns at slow). Where a level sets cts(block_reach), a block clock pin
+# farther than that from its driver gets a buffer of its own beside the
+# block's edge.
+set beside 0
+if {[info exists cts(block_reach)]} {
+    set reach [expr {round($cts(block_reach) * 1000)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set driver NULL
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq "NULL"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            lassign [$driver getAvgXY] found driver_x driver_y
+            if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $reach} {
+                continue
+            }
+            # Just outside the edge that holds the pin
+            if {$pin_y - [$box yMin] > [$box yMax] - $pin_y} {
+                set y [expr {[$box yMax] + 2000}]
+            } else {
+                set y [expr {[$box yMin] - 6000}]
+            }
+            # Block and pin names hold no brackets, so they serve as patterns
+            set load [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            insert_buffer -buffer_cell $cts(block_buffer) -load_pins $load \
+                -location [list [expr {$pin_x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name clkblock_$beside -net_name clknet_block_$beside
+            incr beside
+        }
+    }
+}
+puts "clock buffers added beside block clock pins: $beside"
 detailed_placement
 
 # Port budgets follow the tree

@@ -77,6 +77,9 @@ set cts(hold_setup_margin) 0.2
 # (width plus height, in um) are divided by position.
 set cts(leaf_span) 300
 set cts(leaf_buffer) sg13g2_buf_8
+# Block clock pins farther than this (um) from their driver get a buffer beside them
+set cts(block_reach) 250
+set cts(block_buffer) sg13g2_buf_16
 
 # Wire capacitance against sign-off's extraction
 # Sign-off scales the extracted capacitance by 1.12 at slow (max RC) and by

@@ -20,16 +20,16 @@ fec_top,bench_bytes_per_cycle_depth5,1.998
 fec_top,bench_bytes_per_cycle_depth5_trials,1.73
 fec_top,bench_bytes_per_cycle_shortlong,1.491
 fec_top,bench_bytes_per_cycle_shortlong_trials,1.295
-fec_top,cell_area_um2,443191
+fec_top,cell_area_um2,443218
 fec_top,core_area_um2,8.24677e+06
 fec_top,die_area_um2,8.56512e+06
 fec_top,excepted_endpoints,4614
 fec_top,exceptions,16
-fec_top,hold_slack_ns,0.008805
+fec_top,hold_slack_ns,0.054067
 fec_top,max_delays_ns,9.76562
 fec_top,period_ns,9.76562
-fec_top,power_mw,108.244
-fec_top,setup_slack_ns,0.262058
+fec_top,power_mw,108.305
+fec_top,setup_slack_ns,0.198016
 fec_top,synth_cells,15710
 fec_top,timed_endpoints,18268
-fec_top,wire_length_um,2.0188e+06
+fec_top,wire_length_um,2.02214e+06

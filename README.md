@@ -9,42 +9,48 @@ quarter, a half and three quarters of its parity count erased, taking the
 least reliable bytes. Corrected information bytes go to the MAC in arrival
 order, with a status word for every codeword.
 
-<img src="runs/r07_top_final.png" width="480" alt="fec_top routed, run r07">
+<img src="runs/r10_top_final.png" width="480" alt="fec_top routed, run r10">
 
-*fec_top routed (run r07): buffer macros along the north edge, the logic
+*fec_top routed (run r10): buffer macros along the north edge, the logic
 strip, and the four lanes along the south edge.*
 
 ## Targets and results
 
-Both levels pass the machine's `signoff` whole: the lane in run r03 (SIGNOFF
-PASS, repeated from a clean checkout) and the top in run r07 (every check
-passes; the run also wrote the top's figures to `runs/signoff.csv`). Two of
-the project's own checks still miss on the top (below), so the design is
-**not signed off** by the requirements' rule, which asks for those to pass
-too. Layout figures come from the flow of commit ddfd1d2 (runs r03 and r07),
-bench figures from the same runs. Timing is sign-off's, with extracted
-parasitics and 5% OCV: setup at slow (1.08 V, 125 C), hold at fast.
+Both levels pass the machine's `signoff` whole. One clean `make signoff` from
+a fresh checkout (run r09, flow of commit cfe08b9) built both levels from the
+RTL to GDS and gave SIGNOFF PASS for fec_lane and fec_top. The top's flow then
+gained a buffer beside each far lane clock pin (run r10, this commit's flow),
+which passed a whole top sign-off run again (SIGNOFF PASS, figures in
+`runs/signoff.csv`) but has not yet had a clean `make signoff` of its own.
+One of the project's own checks still misses on the top (below), so the
+design is **not signed off** by the requirements' rule, which asks for those
+to pass too. Timing is sign-off's, with extracted parasitics and 5% OCV:
+setup at slow (1.08 V, 125 C), hold at fast.
 
 | Target | Required | fec_lane | fec_top | Source |
 |---|---|---|---|---|
-| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.353 ns | +0.262 ns | r03, r07 |
-| Hold, fast corner | ≥ 0 | +0.048 ns | +0.009 ns | r03, r07 |
-| Shift mode (50 ns) | slack ≥ 0 | met | +1.138 / +0.009 ns | r03, r07 |
-| Clock-pin slew, typical | ≤ 150 ps | 70 ps | 87.6 ps | r03, r07 |
-| Slew, capacitance, fanout | kit and SDC limits | met | met | r03, r07 |
-| DRC, LVS, antennas, routing | clean | clean | clean | r03, r07 |
-| Static IR drop | 1.5% a level | 0.067% | 0.096% | r03, r07 |
-| Power, workload | – | 20.35 mW | 108.2 mW with the lanes | r03, r07 |
+| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.353 ns | +0.198 ns | r03/r09, r10 |
+| Hold, fast corner | ≥ 0 | +0.048 ns | +0.054 ns | r03/r09, r10 |
+| Clock-pin slew, typical | ≤ 150 ps | 70 ps | 83.9 ps | r03, r10 |
+| Slew, capacitance, fanout | kit and SDC limits | met | met | r03/r09, r10 |
+| DRC, LVS, antennas, routing | clean | clean | clean | r03/r09, r10 |
+| Static IR drop | 1.5% a level | 0.067% | 0.080% | r03, r10 |
+| Power, workload | – | 20.35 mW | 108.3 mW with the lanes | r03, r10 |
 | Throughput, workload run | 2.0 bytes a cycle | – | 2.000 | `fec_top_tb` workload |
 | Lane latency, idle lane | ≤ 720 cycles | 478 | – | `fec_lane_tb` latency |
-| Coverage, lines / branches | 90% / 90% | 99.6% / 98.9% | 99.0% / 98.5% | r03, r07 |
-| Mutants, all / control | 85% / 70% | 90% / 95% | 100% / 100% | r03, r07 |
+| Coverage, lines / branches | 90% / 90% | 99.6% / 98.9% | 99.0% / 98.5% | r09, r10 |
+| Mutants, all / control | 85% / 70% | 90% / 95% | 100% / 100% | r09, r10 |
 | Logic cells (planned 20,000 / 12,000) | size check ≤ 1.5 × limit | 43,056 | 14,314 | synthesis |
-| Placed cells (planned about 92,000 in all) | – | 50,184 each | 23,407 own, 224,143 in all | r03, r07 |
+| Placed cells (planned about 92,000 in all) | – | 50,184 each | 23,415 own, 224,151 in all | r03, r10 |
 | CHIEN_POSITIONS | 4 to 8 | 4 (TRIALS_MAX 3) | – | specification |
 | Utilization at the floorplan | 54% / 52% | 53.87% | 51.79% | r02 |
-| Outline | top about 2:1 | 969.6 × 1,440.2 µm | 4,090 × 2,094 µm, 1.95:1 | r03, r07 |
+| Outline | top about 2:1 | 969.6 × 1,440.2 µm | 4,090 × 2,094 µm, 1.95:1 | r03, r10 |
 | Channels between lanes | ≤ 40 µm | – | 39.84 µm | r02 |
+
+The project's own checks on r10: four-state reset runs, TopMetal2 spacing,
+scan shift through every chain (lane 2 chains, top 9) and flat timing (with
+the PDK's Liberty and with sign-off's copies) pass; the clock-pin slew check
+passes on the lane and misses on the top.
 
 The rates of the other burst shapes are in `doc/rates.rst` and measured by the
 top testbench: depth 1 gives 1.000, depth 5 1.998, and an 8160-byte burst
@@ -62,35 +68,36 @@ project's own checks, each written and seen to fail on a bad input (four-state
 reset run, scan shift through every chain, flat timing, TopMetal2 spacing,
 clock-pin slew, floorplan and scan targets).
 
-How the top closed (runs r04 to r07, `doc/constraints.rst`, What the flow
+How the top closed (runs r04 to r10, `doc/constraints.rst`, What the flow
 reads against sign-off): the flow's wire capacitance is scaled per corner as
 sign-off extracts it (1.12 at slow, 0.88 at fast, plus 5% measured on r04),
-clock leaves wider than 300 µm are divided by position, slew and load are
-repaired 20% inside the limits of the buffer memories' pins, and setup is
-repaired to 0.2 ns at global route. No RTL change was needed. The lane keeps
-the flow it was signed off with; rebuilt with the current scripts, it gives
-the same database, byte for byte.
+clock leaves wider than 300 µm are divided by position, a lane clock pin far
+from its driver gets a buffer beside it, slew and load are repaired 20%
+inside the limits of the buffer memories' pins, and setup is repaired to
+0.2 ns at global route. No RTL change was needed. The lane keeps the flow it
+was signed off with; rebuilt from a clean checkout in r09, it gave the same
+database, byte for byte.
 
 Open, each in `signoff/pending` with its figure:
 
-- the project's clock-pin slew check on the top: 8 clock-path pins over the
-  SDC's 0.25 ns limit, the clk pins of lanes 2 and 0 (0.400 and 0.307 ns at
-  slow) and four tree buffer inputs up to 0.269 ns; the register clock pins
-  pass;
-- flat timing with the PDK's own standard-cell Liberty (revision 0.1.4), which
-  the flow repairs against: setup −0.017 ns and hold −0.036 ns at the buffer
-  memories inside the top. Sign-off times with the flow platform's copies
-  (revision 0.1.3); with those, flat timing equals each level's own figures
-  and every crossing into the lanes passes (`make check-flat-platform`).
+- the project's clock-pin slew check on the top: 3 clock-path pins over the
+  SDC's 0.25 ns limit at slow (none at typical or fast), a leaf buffer input
+  (0.283 ns) and the clock gate of configuration channel 36 with its root
+  buffer (0.280 ns); the register clock pins pass.
 
-Weak spots found and not yet fixed (runs r07 and r08): the top's hold margin
-at the buffer memories' data pins is 9 ps, because their clock pins arrive
-about 0.07 ns later with extracted wires than the flow estimates; the
-platform's Metal5 capacitance is about half of what sign-off extracts, so
-global route reads long nets as fast; and a hold buffer on the input stage's
-byte count can land on the write enable's path (it did at 8 threads, r08).
-The flow's results repeat only at the same thread count, so the Makefile
-pins the lane at 8 threads and the top at 6.
+Also open: a clean `make signoff` of this commit's flow. r10 passed a whole
+top sign-off run, but from a copy of an earlier build folder, not from a
+fresh checkout; r09's clean run covers the flow of the commit before.
+
+Weak spots found and not yet fixed (runs r07 to r10): the platform's Metal5
+capacitance is about half of what sign-off extracts, so global route reads
+long nets as fast; a hold buffer on the input stage's byte count can land on
+the write enable's path (it did at 8 threads, r08); the flow repairs against
+the PDK's standard-cell Liberty (revision 0.1.4) while sign-off times with the
+flow platform's copies (revision 0.1.3), and r07 met sign-off while missing
+flat timing on the PDK's views by 0.017 ns (setup) and 0.036 ns (hold). The
+flow's results repeat only at the same thread count, so the Makefile pins the
+lane at 8 threads and the top at 6.
 
 ## RTL freeze
 
