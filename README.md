@@ -19,9 +19,10 @@ strip, and the four lanes along the south edge.*
 Both levels pass the machine's `signoff` whole. One clean `make signoff` from
 a fresh checkout (run r09, flow of commit cfe08b9) built both levels from the
 RTL to GDS and gave SIGNOFF PASS for fec_lane and fec_top. The top's flow then
-gained a buffer beside each far lane clock pin (run r10, this commit's flow),
-which passed a whole top sign-off run again (SIGNOFF PASS, figures in
-`runs/signoff.csv`) but has not yet had a clean `make signoff` of its own.
+gained a buffer beside each far lane clock pin (run r10, the flow as last
+changed in commit 92fc78f), which passed a whole top sign-off run again
+(SIGNOFF PASS, figures in `runs/signoff.csv`) but has not yet had a clean
+`make signoff` of its own.
 One of the project's own checks still misses on the top (below), so the
 design is **not signed off** by the requirements' rule, which asks for those
 to pass too. Timing is sign-off's, with extracted parasitics and 5% OCV:
