@@ -34,3 +34,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 720
+
+# outline at RTL freeze: 54% starting utilization of the first synthesis
+# (969.60 x 1,440.18 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 1400000

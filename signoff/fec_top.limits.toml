@@ -76,3 +76,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min = 2.0
+
+# outline at RTL freeze: 52% starting utilization around four lanes, about 2:1
+# (4,090.08 x 2,094.12 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 8570000
