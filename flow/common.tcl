@@ -48,31 +48,50 @@ proc read_libraries {corners} {
 }
 
 # Wire parasitics for each loaded corner
-# Sign-off extracts the routed layout with the kit's rules and scales the
-# capacitance to the corner: max RC at slow, min RC at fast. The layer values
-# here are the platform's correlation, so a level can scale them per corner
-# (route(cap_scale)) to read what sign-off will read. A corner without an
-# entry keeps the platform's values.
+# Each layer's resistance and capacitance come from a fit of sign-off's
+# extraction (maximum RC at slow, minimum at fast) against the routed wires
+# of both levels (flow/layer_rc.tcl). The platform's own values read long
+# Metal5 nets at half of what sign-off extracts, and its cuts at a tenth.
+source flow/layer_rc.tcl
+
 proc set_parasitics {{corners slow}} {
-    global kit route
+    global layer_rc via_rc level route
     foreach corner $corners {
-        set scale 1.0
-        if {[info exists route(cap_scale)] && [dict exists $route(cap_scale) $corner]} {
-            set scale [dict get $route(cap_scale) $corner]
-        }
         set which [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-        dict for {layer values} $kit(layer_rc) {
+        dict for {layer values} $layer_rc($level,$corner) {
             set_layer_rc {*}$which -layer $layer -resistance [dict get $values res] \
-                -capacitance [expr {[dict get $values cap] * $scale}]
+                -capacitance [dict get $values cap]
         }
-        dict for {via values} $kit(via_rc) {
-            if {$via ne "Cont"} {
-                set_layer_rc {*}$which -via $via -resistance [dict get $values res]
-            }
+        dict for {via values} $via_rc($level,$corner) {
+            set_layer_rc {*}$which -via $via -resistance [dict get $values res]
         }
         set_wire_rc {*}$which -signal -layers $route(wire_rc_signal)
         set_wire_rc {*}$which -clock -layers $route(wire_rc_clock)
     }
+}
+
+# Hold delay at the memory inputs
+# A memory input short of hold gets one delay cell at the pin, where its setup
+# slack covers the cell. Left to repair_timing -hold, the delay goes to the
+# first driver on the path with enough estimated setup slack, and in r08 that
+# was the input stage's byte count, which also feeds the write enable.
+proc delay_memory_inputs {prefix} {
+    global cts
+    set memories [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+    set added 0
+    foreach pin [get_pins -of_objects $memories -filter "direction == input"] {
+        set hold [get_property $pin slack_min]
+        if {![string is double -strict $hold] || $hold >= $cts(memory_hold_slack)
+            || [get_property $pin slack_max] < $cts(memory_setup_slack)} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell $cts(memory_delay_cell) -load_pins $pin \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+        incr added
+    }
+    puts "delay cells at memory inputs: $added"
 }
 
 # A constraint that matches nothing stops the stage

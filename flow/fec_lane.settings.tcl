@@ -53,8 +53,11 @@ set cts(buffer_distance) 100
 set cts(buffer_pins) {A X}
 set cts(max_fanout) 8
 set cts(setup_margin) 0.1
-# A hold margin of 0.03 ns is used up by extraction, so repair aims at 0.08
-set cts(hold_margin) 0.08
+# A hold margin of 0.03 ns is used up by extraction, which needs 0.08. The
+# kit's own cell views (revision 0.1.4) read the fast corner's hold up to
+# 0.030 ns shorter than the platform's copies that repair reads (r10, flat
+# timing), so repair aims that much higher to keep margin on both.
+set cts(hold_margin) 0.11
 set cts(hold_buffer_percent) 5
 # Hold repair may use all the setup slack (the tool's default)
 set cts(hold_setup_margin) 0.0

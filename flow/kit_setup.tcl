@@ -6,6 +6,7 @@ set output [lindex $argv 0]
 set cells $kit_root/libs.ref/sg13g2_stdcell
 set srams $kit_root/libs.ref/sg13g2_sram
 set librelane $kit_root/libs.tech/librelane
+set platform_lib $env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 # Withdrawn in this SRAM release. It stays out of the memory list, so a
 # netlist that still names it fails to link.
@@ -94,8 +95,15 @@ puts $channel [list set kit(cell_verilog) $cells/verilog/sg13g2_stdcell.v]
 puts $channel [list set kit(lyp) $kit_root/libs.tech/klayout/tech/sg13g2.lyp]
 puts $channel [list set kit(site) CoreSite]
 puts $channel [list set kit(corners) {slow typ fast}]
+# Sign-off times the cells with the flow platform's copies of their Liberty
+# (revision 0.1.3), not the kit's own (0.1.4), so synthesis and repair read
+# the same views. The kit's views are still read by the flat timing check.
 foreach corner {slow typ fast} {
-    puts $channel [list set kit(cell_lib,$corner) $cells/lib/sg13g2_stdcell_$corner_name($corner).lib]
+    set view $platform_lib/sg13g2_stdcell_$corner_name($corner).lib
+    if {![file exists $view]} {
+        error "platform view missing: $view"
+    }
+    puts $channel [list set kit(cell_lib,$corner) $view]
 }
 puts $channel [list set kit(memories) $memories]
 puts $channel [list set kit(memory_lef) [lmap name $memories {file join [file normalize $output] lef $name.lef}]]
