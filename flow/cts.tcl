@@ -162,7 +162,79 @@ if {[info exists cts(block_reach)]} {
     }
 }
 puts "clock buffers added beside block clock pins: $beside"
+
+# Long clock wires
+# A trunk net whose load lies farther than cts(wire_reach) from its driver
+# gets a repeater halfway, since in r10 a buf_16 reached a leaf buffer 1.2 mm
+# away at 0.283 ns (slow). Loads within the reach stay on the driver.
+set repeated 0
+if {[info exists cts(wire_reach)]} {
+    set reach [expr {round($cts(wire_reach) * 1000)}]
+    set drivers {}
+    foreach pattern {clkbuf_* delaybuf_* clksplit_* clkspan_* clkblock_*} {
+        lappend drivers {*}[get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "direction == output"]
+    }
+    foreach driver $drivers {
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+        set far {}
+        foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+                lappend far [list $x $y $pin]
+            }
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        set far_x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 0}]] / double([llength $far])}]
+        set far_y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / double([llength $far])}]
+        insert_buffer -buffer_cell $cts(block_buffer) -net [get_nets -of_objects $driver] \
+            -load_pins [lmap entry $far {lindex $entry 2}] \
+            -location [list [expr {($driver_x + $far_x) / 2000.0}] [expr {($driver_y + $far_y) / 2000.0}]] \
+            -buffer_name clkrepeat_$repeated -net_name clknet_repeat_$repeated
+        incr repeated
+    }
+}
+puts "clock repeaters added on long trunk wires: $repeated"
 detailed_placement
+
+# Gated branch roots
+# The builder places the root buffer of a gated branch among its registers,
+# while the gate stays beside its enable logic, and the gate's weak output
+# then drives the wire between them and a buf_16 input. In r10 a gate 120 um
+# from its root reached 0.280 ns at slow. Moving either cell did not hold,
+# since the rows there are full and legalization took it 60 to 90 um away
+# again. Once the cells are legal, a root farther than cts(gate_reach) from
+# its gate is therefore resized to cts(gate_root_buffer), whose input carries
+# a fifth of the load.
+set resized 0
+if {[info exists cts(gate_reach)]} {
+    set reach [expr {round($cts(gate_reach) * 1000)}]
+    set small [[ord::get_db] findMaster $cts(gate_root_buffer)]
+    foreach gate [concat {*}[lmap master $cts(gate_cells) {instances_of $master}]] {
+        set output [$gate findITerm [lindex $cts(gate_pins) 1]]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set root [[lindex $loads 0] getInst]
+        if {![string match clkbuf_* [$root getName]]} {
+            continue
+        }
+        lassign [$output getAvgXY] found gate_x gate_y
+        lassign [[lindex $loads 0] getAvgXY] found root_x root_y
+        if {abs($gate_x - $root_x) + abs($gate_y - $root_y) <= $reach} {
+            continue
+        }
+        $root swapMaster $small
+        incr resized
+    }
+}
+puts "gated branch roots resized: $resized"
 
 # Port budgets follow the tree
 # The SDC is read again once the tree exists, so that at_mean_arrival gives
@@ -177,6 +249,9 @@ tee -file $reports/cts_latency.txt -quiet {report_clock_latency -digits 3}
 # Setup and hold repair
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns 100
+if {[info exists cts(memory_hold_slack)]} {
+    delay_memory_inputs memory_hold_cts
+}
 repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $cts(hold_setup_margin) \
     -max_buffer_percent $cts(hold_buffer_percent)
 detailed_placement

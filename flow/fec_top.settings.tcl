@@ -64,13 +64,21 @@ set cts(buffer_pins) {A X}
 set cts(max_fanout) 8
 # Routing takes back some of the slack that the tree step leaves
 set cts(setup_margin) 0.2
-# A hold margin of 0.03 ns is used up by extraction, so repair aims at 0.08
-set cts(hold_margin) 0.08
+# A hold margin of 0.03 ns is used up by extraction, which needs 0.08. The
+# kit's own cell views (revision 0.1.4) read the fast corner's hold up to
+# 0.053 ns shorter than the platform's copies that repair reads (r10, flat
+# timing), so repair aims that much higher to keep margin on both.
+set cts(hold_margin) 0.13
 set cts(hold_buffer_percent) 5
 # In r06 a hold buffer at the input stage's byte count, which feeds both a
 # memory address (hold) and the write enable (setup), left the enable 0.06 ns
 # short at sign-off; hold repair keeps this much setup slack
 set cts(hold_setup_margin) 0.2
+# Memory inputs within this of hold get a delay cell at the pin before hold
+# repair, where their setup slack covers the cell (0.80 to 0.88 ns at slow)
+set cts(memory_hold_slack) 0.18
+set cts(memory_setup_slack) 1.5
+set cts(memory_delay_cell) sg13g2_dlygate4sd3_1
 # The burst queue's and the configuration's gated branches hold 23 or 24
 # registers each, spread along the strip, and r04 left leaves of up to 1 mm
 # whose far clock pins reached 244 ps at typical. Leaves wider than this
@@ -80,16 +88,13 @@ set cts(leaf_buffer) sg13g2_buf_8
 # Block clock pins farther than this (um) from their driver get a buffer beside them
 set cts(block_reach) 250
 set cts(block_buffer) sg13g2_buf_16
-
-# Wire capacitance against sign-off's extraction
-# Sign-off scales the extracted capacitance by 1.12 at slow (max RC) and by
-# 0.88 at fast (min RC). On the routed top of r04 the extraction's nominal
-# capacitance stood above the flow's placement estimate by a median of 7%
-# (13% on nets of 30 to 100 fF, 18% above 100 fF), and the lookup path that
-# the flow read at +0.19 ns missed by 0.54 ns at sign-off. The flow therefore
-# reads 1.12 x 1.05 at slow, 1.05 at typical, and 0.88 at fast, where less
-# capacitance is the pessimistic side for hold.
-set route(cap_scale) {slow 1.176 typ 1.05 fast 0.88}
+# Gated branch roots farther than this (um) from their clock gate get a smaller buffer
+set cts(gate_cells) {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set cts(gate_pins) {CLK GCLK}
+set cts(gate_reach) 20
+set cts(gate_root_buffer) sg13g2_buf_4
+# Trunk loads farther than this (um) from their driver get a repeater halfway
+set cts(wire_reach) 750
 
 # Routing
 set route(signal_layers) Metal2-TopMetal2

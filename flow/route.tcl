@@ -67,6 +67,9 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $route(repair_
         repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
     }
     repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
+    if {[info exists cts(memory_hold_slack)]} {
+        delay_memory_inputs memory_hold_route
+    }
     repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $cts(hold_setup_margin) \
         -max_buffer_percent $cts(hold_buffer_percent)
     detailed_placement

@@ -38,3 +38,31 @@ same layout.
 Not kept: the sign-off build stays r07's flow at 6 threads. Open for the
 next runs: Metal5's capacitance from the fit, and hold delay for the memory
 pins placed where it cannot reach the write enable's path.
+
+Cause found later
+-----------------
+
+Reading r08's databases again with its own flow scripts showed that the guard
+band itself moved the path. ``set_clock_uncertainty -hold 0.15`` on a memory's
+``A_CLK`` pin replaces the clock's whole uncertainty at that pin, so setup
+checks at the memories carried 0 ns instead of the SDC's 0.3 ns. On r08's
+``4_cts.odb`` the enable read +0.256 ns with the pin command and −0.044 ns
+without it (and again −0.044 ns with ``-setup 0.3`` on the same pins). Hold
+repair's 0.2 ns setup margin was therefore measured against slacks 0.3 ns too
+high. With the repair's debug output at global route it made the same choice
+as the run:
+
+.. code-block:: text
+
+   repair end u_buffer.u_bank1.u_macro/A_ADDR[1] hold_slack=0.079 setup_slack=1.771
+    u_input.count[3]$_DFFE_PN0P_/Q hold_slack=0.129/0.079 setup_slack=1.032/2.068 fanouts=1
+    insert hold16497
+
+Hold repair puts its delay at the first driver on the hold path whose loads
+show setup slack above the margin, and backs out only when the worst slack
+of the whole design falls below the margin. ``count[3]`` and ``count[4]``
+drive one inverter each, and that inverter feeds both the address logic and
+the enable's comparison, so a delay for an address pin lands on the enable as
+well. The address pins sat within a few ps of the hold margin, which is why
+the thread count decided it. The flow since r11 gives a memory input that is
+short of hold a delay cell at the pin itself, before hold repair runs.
