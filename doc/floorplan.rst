@@ -11,7 +11,7 @@ edge. The sketch below is not to scale.
 
 ::
 
-                             dmd_  rst_n clk  mac_
+                             dmd_  clk rst_n  mac_
    +-------------------------+-----------------+-------------------------+
    |  u_bank0    u_bank1     |                 |  u_bank2    u_bank3     |
    |  slot 0                 |    corridor     |  slot 1                 |
@@ -63,9 +63,9 @@ Outlines and utilization
 
 We define the utilization of a level as its own standard cells plus its own
 SRAMs, over its core less the hardened partitions inside it. The cell areas are
-the planned ones after scan replacement (20 µm² a cell on average), and both
-outlines will be derived again from the first synthesis, by the same
-definition, before the outline and pin order freeze.
+the planned ones after scan replacement (20 µm² a cell on average). These
+planned outlines were derived again from the first synthesis, by the same
+definition, and the outlines at RTL freeze below replace them.
 
 ============================  =======================  ======================
 Item                          fec_top                  fec_lane
@@ -142,21 +142,22 @@ supply VDD! covers only the southern 39 µm of the macro and VDDARRAY! the rest,
 so at least one Metal5 pair must lie inside that southern band. Otherwise
 VDD! stays unconnected while the array supply looks fine.
 
-**Top.** The ring runs in the 25 µm between core and die, on TopMetal1 for the
-west and east sides and TopMetal2 for the north and south sides. Each net is
-8 µm wide and the two nets are 5 µm apart. TopMetal2 straps, 4 µm wide,
-alternate between VDD and VSS every 40 µm over the whole core, lanes included,
-and join each lane's TopMetal1 pins where they cross. TopMetal1 straps run
-north to south in the strip and over the macros, and a 15 µm pair runs the full
-core height in each of the three channels between lanes, from the north side of
-the ring to the south side. The outer lanes are fed from the west and east
-sides of the ring, 21 µm away. Metal5 straps cross the four
-macros' Metal4 supply pins, with one pair in the southern 39 µm of each, as in
-the lane.
+**Top.** The ring runs in the 25 µm between core and die, 4 µm outside the
+core, on TopMetal1 along the west and east sides and on TopMetal2 along the
+north and south sides. Each net is 4.8 µm wide, VDD outside and VSS inside,
+5 µm apart. The ring is the top's only supply pin, since the chip can reach
+the block nowhere else (TopMetal2 is the kit's top layer).
 
-The chip can reach the block only at its ring, since TopMetal2 is the kit's top
-layer. Sign-off therefore feeds the top at the ring, not over all its straps,
-which would hide most of the drop.
+TopMetal2 straps, 4 µm wide, run east to west over the whole core, lanes
+included, with one VDD and one VSS strap (5 µm apart) every 75.6 µm, 27 of
+each. They end on the ring's TopMetal1 sides and join each lane's TopMetal1
+supply pins where they cross them. TopMetal1 straps of the same width and
+pitch run north to south over the strip and the SRAMs, from the lanes' north
+edge to the ring. Where a pair falls between two lanes or beside the outer
+lanes (at about 20, 1,020, 3,060 and 4,045 µm), it runs the full core height,
+from the south side of the ring to the north side. Metal5 straps, 2 µm wide
+every 18 µm, cross the four macros' Metal4 supply pins, with one pair in the
+southern 39 µm of each, as in the lane.
 
 **IR drop.** The static limit of 3% a rail covers the whole path from the ring
 to the cells, and the drops of the two levels add. We give each level half.
@@ -168,37 +169,44 @@ Top, ring to lane pins     1.5%, 18 mV
 Lane, pins to cells        1.5%, 18 mV
 =========================  ============================================
 
-The lane is fed along every TopMetal1 strap by the top's TopMetal2 straps every
-80 µm per net, so its own drop is mostly in the via stacks and stays well
-inside 18 mV. The top carries the current of the whole block from the ring. Its
-longest paths are the channel straps, each serving an 850 µm wide band over
-the 1,780 µm between the north and south sides of the ring, and the TopMetal2
-straps across a lane between two channel straps. The power is not known before
-the workload run. The top's SRAMs take about 15 mW from their Liberty energies
-(92 pJ a read and 111 pJ a write at typical), and we plan the grid for 150 mW
-in all, which is 125 mA or 21 mA/mm² over the core. The estimates below use a
-strap fed at both ends under a uniform load.
+The lane is fed along every TopMetal1 strap by the top's TopMetal2 straps,
+so its own drop is mostly in the via stacks. The top carries the current of
+the whole block from the ring. Of the 108 mW of run r10 the lanes draw
+81 mW (68 mA) and the top's own logic and SRAMs 27 mW. The longest path is a
+TopMetal2 strap across the lanes, 4,040 µm between the ring's west and east
+sides, and about 19 straps of each net cross the lanes. At 0.0145 Ω/□ such a
+strap has 14.6 Ω and carries about 3.6 mA, so with the load spread evenly
+and both ends fed its middle drops I·R/8, about 6.6 mV. The TopMetal1 straps
+in the strip and the ring itself, fed every 200 µm, add well under 1 mV.
 
-=================================================  ===========
-Path, at 150 mW                                    Drop
-=================================================  ===========
-TopMetal1 channel strap, 15 µm wide, 1,780 µm      9.7 mV
-TopMetal2 strap, 4 µm every 80 µm, 850 µm          0.5 mV
-Top in all, with vias and ring                     about 11 mV
-=================================================  ===========
+Sign-off feeds the top at the ring, at points 200 µm apart on every side of
+each net, which is the sparsest joint that :doc:`integration` allows the chip.
+The feed points are written from the routed ring by
+``scripts/ring_feeds.tcl`` into ``signoff/fec_top.feeds.toml``.
 
-This keeps the top within its 18 mV up to about 250 mW. The figures are
-estimates, and sign-off measures the drop of each level on the workload.
+=================================================  ===========  ===========
+Drop at 1.20 V, workload of run r10                Estimate     Sign-off
+=================================================  ===========  ===========
+Top, ring to the middle of lane 1                  6.6 mV       6.6 mV (0.55%)
+Lane, its pins to its cells                        –            0.8 mV (0.07%)
+Worst path, ring to a lane cell                    –            7.4 mV (0.62%)
+=================================================  ===========  ===========
+
+The sign-off figures come from ``signoff run --only power,ir`` on the routed
+top of r10 with these feed points, and from the lane's own run of r10. A grid
+planned earlier for 150 mW (8 µm ring, TopMetal2 every 40 µm, and 15 µm
+TopMetal1 pairs in every channel) was not built, because the measured drop
+leaves more than half of the top's share unused.
 
 **TopMetal2 spacing.** The kit's rule TM2.bR asks for 5 µm between TopMetal2
 lines where one is wider than 5 µm and they run side by side for over 50 µm.
 The kit's deck checks it only as a recommended rule, and the router only knows
 the 2 µm minimum, so we keep it by construction and measure it ourselves on the
-final layout. The 4 µm straps are below the width at which the rule applies,
-and no TopMetal2 line is drawn exactly 5 µm wide, because the deck's sizing
-leaves that case undecided. The 8 µm ring does fall under the rule, so its
-two nets are 5 µm apart, the first and last straps stop 5 µm short of its
-north and south sides, and signal routing at the top stays below TopMetal2.
+final layout. The 4 µm straps and the 4.8 µm ring are below the width at
+which the rule applies, and no TopMetal2 line is drawn exactly 5 µm wide,
+because the deck's sizing leaves that case undecided. The ring's two nets and
+each strap pair are still drawn 5 µm apart, so that a wider ring would not
+break the rule.
 
 Clocks
 ------

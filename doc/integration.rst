@@ -32,37 +32,47 @@ corner of the block pairs the two as they are.
 Outline and pins
 ----------------
 
-The die is 3,450 × 1,830 µm (:doc:`floorplan`). The outline and the pin order
-below freeze together at RTL freeze, and they may still move until then. The
-order is the one the neighbours' buses should be built to.
+The die is 4,090.08 × 2,094.12 µm and the core 4,040.16 × 2,041.20 µm
+(:doc:`floorplan`, Outlines at RTL freeze). The outline and the pin order below
+were frozen together at RTL freeze, and the neighbours' buses are built to this
+order. ``flow/fec_top.pins.tcl`` is the one source of the order, and the
+floorplan check (``make check-floorplan-top``) holds the placed top to it.
 
-The 111 pins on the north edge stand on Metal4 at a pitch of 1.44 µm, in one
-row of 160 µm centred on the die's north edge, above the corridor between the
-two buffer slots. From west to east:
+Every signal pin is a 0.24 × 1.00 µm rectangle that starts at the die edge and
+reaches 1 µm into the die. The positions below are pin centres, measured from
+the die's south-west corner on the routed top (run r10).
 
-=====  =======================================  =====
-Order  Pins                                     Count
-=====  =======================================  =====
-1      ``dmd_valid``, ``dmd_ready``             2
-2      ``dmd_data[0]`` to ``dmd_data[39]``      40
-3      ``rst_n``, ``clk``                       2
-4      ``mac_valid``, ``mac_ready``             2
-5      ``mac_data[0]`` to ``mac_data[31]``      32
-6      ``mac_status[0]`` to ``mac_status[32]``  33
-=====  =======================================  =====
+The 111 pins on the north edge stand on Metal4 at a pitch of 1.44 µm, with
+their centres at y = 2,093.62 µm. They form one row from x = 1,966.08 to
+2,124.48 µm in the middle of the die, above the 200 µm corridor between the two
+buffer slots (x = 1,945.12 to 2,145.12 µm). A bus has bit 0 at its west end.
+From west to east:
 
-The 26 pins on the west edge stand on Metal3 at a pitch of 1.26 µm, level with
-the strip of top logic. From north to south:
+=====  =======================================  =====  ======================
+Order  Pins                                     Count  Centre x (µm)
+=====  =======================================  =====  ======================
+1      ``dmd_data[0]`` to ``dmd_data[39]``      40     1,966.08 to 2,022.24
+2      ``dmd_valid``, ``dmd_ready``             2      2,023.68 and 2,025.12
+3      ``clk``, ``rst_n``                       2      2,026.56 and 2,028.00
+4      ``mac_valid``, ``mac_ready``             2      2,029.44 and 2,030.88
+5      ``mac_data[0]`` to ``mac_data[31]``      32     2,032.32 to 2,076.96
+6      ``mac_status[0]`` to ``mac_status[32]``  33     2,078.40 to 2,124.48
+=====  =======================================  =====  ======================
 
-=====  =======================================================  =====
-Order  Pins                                                     Count
-=====  =======================================================  =====
-1      ``ring_clk``, ``ring_rst_n``, ``ring_shift``,            6
-       ``ring_update``, ``ring_si``, ``ring_so``
-2      ``scan_en``, ``test_mode``                               2
-3      ``scan_in[0]`` to ``scan_in[8]``                         9
-4      ``scan_out[0]`` to ``scan_out[8]``                       9
-=====  =======================================================  =====
+The 26 pins on the west edge stand on Metal3 at a pitch of 7.98 µm, with their
+centres at x = 0.50 µm. They run from y = 1,499.40 to 1,698.90 µm, level with
+the strip of top logic between the lanes and the buffer macros (y = 1,466.64 to
+1,731.20 µm). A bus has bit 0 at its south end. From south to north:
+
+=====  =======================================================  =====  ======================
+Order  Pins                                                     Count  Centre y (µm)
+=====  =======================================================  =====  ======================
+1      ``ring_clk``, ``ring_rst_n``, ``ring_si``,               6      1,499.40 to 1,539.30
+       ``ring_so``, ``ring_shift``, ``ring_update``
+2      ``scan_en``, ``test_mode``                               2      1,547.28 and 1,555.26
+3      ``scan_in[0]`` to ``scan_in[8]``                         9      1,563.24 to 1,627.08
+4      ``scan_out[0]`` to ``scan_out[8]``                       9      1,635.06 to 1,698.90
+=====  =======================================================  =====  ======================
 
 The east and south edges carry no signal pins.
 
@@ -159,15 +169,19 @@ Power
 -----
 
 The block has one supply, VDD at 1.2 V, and VSS. Its supply pins are the ring
-in the 25 µm between core and die, on TopMetal1 along the west and east sides
-and on TopMetal2 along the north and south sides. The chip's grid must join the
-ring on all four sides, for each net at least every 200 µm. TopMetal2 is the
-kit's top layer, so the chip cannot feed the block from above.
+in the 25 µm between core and die, 4.8 µm wide for each net, on TopMetal1
+along the west and east sides and on TopMetal2 along the north and south
+sides, with VDD outside. The chip's grid must join the ring on all four sides,
+for each net at least every 200 µm. TopMetal2 is the kit's top layer, so the
+chip cannot feed the block from above.
 
-The block keeps its static drop within 3% a rail from the ring inwards, and
-the drop of the chip's grid up to the ring is the chip's own. The ring is
-wider than 5 µm, so a chip strap on TopMetal2 that runs beside it for more
-than 50 µm must keep 5 µm from it (rule TM2.bR of the kit).
+Sign-off measures the block's static drop with the ring fed at exactly that
+spacing, and the budget is 1.5% from the ring to the lane pins and 1.5% inside
+a lane (:doc:`floorplan`, Power grid). On the workload of run r10 (108 mW)
+the worst path from the ring to a cell drops 7.4 mV (0.62%). The drop of the
+chip's grid up to the ring is the chip's own. A chip strap on TopMetal2 wider
+than 5 µm that runs beside the ring for more than 50 µm must keep 5 µm from
+it (rule TM2.bR of the kit).
 
 Test
 ----

@@ -5,7 +5,7 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid and ring
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $pdn(ring_width) \
     -spacings $pdn(ring_spacing) -core_offsets $pdn(ring_offset)
 add_pdn_stripe -grid core -layer Metal1 -width $pdn(rail_width) -followpins
@@ -34,6 +34,36 @@ define_pdn_grid -name lane -macro -voltage_domains CORE -cells fec_lane
 add_pdn_connect -grid lane -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# Supply pins
+# The chip reaches the block only at its ring, since TopMetal2 is the kit's
+# top layer, so the four sides of each ring are the supply pins and the
+# straps are not.
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+        set term [odb::dbBTerm_create $net $name]
+    }
+    $term setSigType [$net getSigType]
+    $term setIoType INOUT
+    set sides 0
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "RING"} {
+                continue
+            }
+            set pin [odb::dbBPin_create $term]
+            odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            $pin setPlacementStatus FIRM
+            incr sides
+        }
+    }
+    if {$sides != 4} {
+        error "$name ring has $sides sides, not 4"
+    }
+}
 
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $reports/pdn_$net.rpt

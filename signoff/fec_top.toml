@@ -1,5 +1,7 @@
 # Burst decoder top, with four hardened lanes
-include = "signoff/fec_top.limits.toml"
+# The supply feed points on the ring are written by scripts/ring_feeds.tcl
+include = ["signoff/fec_top.limits.toml", "signoff/fec_top.feeds.toml"]
+name = "fec_top"
 design = "design.json"
 
 # layout checks on an earlier stage: -D layout=2_pdn
