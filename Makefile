@@ -26,7 +26,8 @@ LANE_VIEWS := $(LANE)/fec_lane.lef $(LANE)/fec_lane_slow.lib $(LANE)/fec_lane_ty
 STITCH := flow/scan_stitch.tcl
 
 .PHONY: kit lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final lane-gds lane-abstract \
-        top-synth top-floorplan top-place top-cts top-route top-final top-gds signoff check-kit \
+        lane-eco top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds signoff check-kit \
+        ring-feeds check-ring-feeds \
         clean-lane clean-top FORCE
 
 kit: $(KIT)/kit.tcl
@@ -36,6 +37,7 @@ lane-gpl: $(LANE)/3_gpl.odb
 lane-place: $(LANE)/3_place.odb $(LANE)/reports/place.png
 lane-cts: $(LANE)/4_cts.odb
 lane-route: $(LANE)/5_route.odb
+lane-eco: $(LANE)/5_eco.odb
 lane-final: $(LANE)/final.odb $(LANE)/reports/final.png
 lane-gds: $(LANE)/final.gds
 lane-abstract: $(LANE_VIEWS)
@@ -44,6 +46,7 @@ top-floorplan: $(TOP)/2_pdn.odb
 top-place: $(TOP)/3_place.odb $(TOP)/reports/place.png
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/final.odb $(TOP)/reports/final.png
 top-gds: $(TOP)/final.gds
 
@@ -58,28 +61,30 @@ build/%.sha256: FORCE
 
 sources.kit.kit := flow/kit_setup.tcl
 sources.fec_lane.synth := $(RTL) $(RTL_HEADERS) flow/synth.tcl flow/fec_lane.settings.tcl
-sources.fec_lane.floorplan := flow/fec_lane.floorplan.tcl flow/common.tcl flow/fec_lane.settings.tcl $(LANE_SDC) $(SDC_SHARED)
+sources.fec_lane.floorplan := flow/fec_lane.floorplan.tcl flow/common.tcl flow/layer_rc.tcl flow/fec_lane.settings.tcl $(LANE_SDC) $(SDC_SHARED)
 sources.fec_lane.scan := flow/scan.tcl
 sources.fec_lane.pdn := flow/fec_lane.pdn.tcl
 sources.fec_lane.gpl := flow/global_place.tcl
 sources.fec_lane.stitch := flow/common.tcl $(wildcard $(STITCH))
 sources.fec_lane.place := flow/place.tcl
 sources.fec_lane.picture := flow/picture.py
-sources.fec_lane.cts := flow/cts.tcl flow/common.tcl flow/fec_lane.settings.tcl
+sources.fec_lane.cts := flow/cts.tcl flow/common.tcl flow/layer_rc.tcl flow/fec_lane.settings.tcl
 sources.fec_lane.route := flow/route.tcl flow/fec_lane.settings.tcl
+sources.fec_lane.eco := flow/eco.tcl flow/common.tcl flow/layer_rc.tcl flow/fec_lane.settings.tcl
 sources.fec_lane.final := flow/final.tcl flow/fec_lane.settings.tcl
 sources.fec_lane.stream := flow/stream.py
 sources.fec_lane.abstract := flow/abstract.tcl
 sources.fec_top.synth := $(RTL) $(RTL_HEADERS) flow/synth.tcl flow/fec_top.settings.tcl
-sources.fec_top.floorplan := flow/fec_top.floorplan.tcl flow/fec_top.pins.tcl flow/common.tcl flow/fec_top.settings.tcl $(TOP_SDC) $(SDC_SHARED)
+sources.fec_top.floorplan := flow/fec_top.floorplan.tcl flow/fec_top.pins.tcl flow/common.tcl flow/layer_rc.tcl flow/fec_top.settings.tcl $(TOP_SDC) $(SDC_SHARED)
 sources.fec_top.scan := flow/scan.tcl
 sources.fec_top.pdn := flow/fec_top.pdn.tcl
 sources.fec_top.gpl := flow/global_place.tcl
 sources.fec_top.stitch := flow/common.tcl $(wildcard $(STITCH))
 sources.fec_top.place := flow/place.tcl
 sources.fec_top.picture := flow/picture.py
-sources.fec_top.cts := flow/cts.tcl flow/common.tcl flow/fec_top.settings.tcl
+sources.fec_top.cts := flow/cts.tcl flow/common.tcl flow/layer_rc.tcl flow/fec_top.settings.tcl
 sources.fec_top.route := flow/route.tcl flow/fec_top.settings.tcl
+sources.fec_top.eco := flow/eco.tcl flow/common.tcl flow/layer_rc.tcl flow/fec_top.settings.tcl
 sources.fec_top.final := flow/final.tcl flow/fec_top.settings.tcl
 sources.fec_top.stream := flow/stream.py
 
@@ -167,7 +172,12 @@ $(LANE)/5_route.odb: $(LANE)/4_cts.odb $(LANE)/stamps/route.sha256
 	$(call openroad_stage,$(LANE),route,$(LANE_SDC),,flow/route.tcl)
 	@cat $(LANE)/reports/groute.summary.txt $(LANE)/reports/route.txt
 
-$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v &: $(LANE)/5_route.odb $(LANE)/stamps/final.sha256
+$(LANE)/5_eco.odb: $(LANE)/5_route.odb $(LANE)/stamps/eco.sha256
+	$(call openroad_stage,$(LANE),eco_extract,$(LANE_SDC),FLOW_EXTRACT=1,flow/eco.tcl)
+	$(call openroad_stage,$(LANE),eco,$(LANE_SDC),,flow/eco.tcl)
+	@cat $(LANE)/reports/eco.txt
+
+$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v &: $(LANE)/5_eco.odb $(LANE)/stamps/final.sha256
 	$(call openroad_stage,$(LANE),final,$(LANE_SDC),,flow/final.tcl)
 
 $(LANE)/final.gds: $(LANE)/final.def $(LANE)/stamps/stream.sha256
@@ -219,7 +229,12 @@ $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(TOP)/stamps/route.sha256
 	$(call openroad_stage,$(TOP),route,$(TOP_SDC),,flow/route.tcl)
 	@cat $(TOP)/reports/groute.summary.txt $(TOP)/reports/route.txt
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/5_route.odb $(TOP)/stamps/final.sha256
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP)/stamps/eco.sha256
+	$(call openroad_stage,$(TOP),eco_extract,$(TOP_SDC),FLOW_EXTRACT=1,flow/eco.tcl)
+	$(call openroad_stage,$(TOP),eco,$(TOP_SDC),,flow/eco.tcl)
+	@cat $(TOP)/reports/eco.txt
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/5_eco.odb $(TOP)/stamps/final.sha256
 	$(call openroad_stage,$(TOP),final,$(TOP_SDC),,flow/final.tcl)
 
 $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds $(TOP)/stamps/stream.sha256
@@ -233,7 +248,8 @@ $(TOP)/reports/final.png: $(TOP)/final.def $(LANE)/fec_lane.lef $(TOP)/stamps/pi
 # a failure, so that one pass shows every miss, and the target fails at the end.
 # The recipe calls make, so even `make -n signoff` runs it: never dry-run it.
 SIGNOFF_RUN_JOBS ?= 4
-SIGNOFF_CHECKS := check-fourstate-netlists check-tm2-spacing check-clock-slew scan-shift check-flat check-flat-platform
+SIGNOFF_CHECKS := check-fourstate-netlists check-tm2-spacing check-clock-slew scan-shift check-flat check-flat-platform \
+    check-floorplan-routed check-ring-feeds
 
 signoff: $(LANE)/final.gds $(LANE)/reports/final.png $(LANE_VIEWS) $(TOP)/final.gds $(TOP)/reports/final.png
 	@status=0; \
@@ -246,6 +262,22 @@ signoff: $(LANE)/final.gds $(LANE)/reports/final.png $(LANE_VIEWS) $(TOP)/final.
 	        SCAN_TOP_DB=$(TOP)/final.odb SCAN_TOP_NETLIST=$(TOP)/final.v || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# Supply feed points of the top for sign-off, written from its ring
+RING_FEEDS = RING_DB=$(TOP)/2_pdn.odb RING_LEFS="$$(cat $(KIT)/lefs.txt) $(LANE)/fec_lane.lef" RING_PITCH=200 \
+    openroad -no_init -exit scripts/ring_feeds.tcl
+
+ring-feeds: $(TOP)/2_pdn.odb
+	RING_OUTPUT=signoff/fec_top.feeds.toml $(RING_FEEDS)
+
+# The committed feed points must be those of the ring that the flow builds
+check-ring-feeds: $(TOP)/2_pdn.odb
+	@mkdir -p build/checks
+	@RING_OUTPUT=build/checks/fec_top.feeds.toml $(RING_FEEDS) > build/checks/ring_feeds.log 2>&1 \
+	    || { tail -n 5 build/checks/ring_feeds.log; exit 1; }
+	@cmp -s build/checks/fec_top.feeds.toml signoff/fec_top.feeds.toml \
+	    || { echo "FAIL ring feeds: signoff/fec_top.feeds.toml differs from the ring of $(TOP)/2_pdn.odb (make ring-feeds)"; exit 1; }
+	@echo "ok   ring feeds: signoff/fec_top.feeds.toml matches the ring of $(TOP)/2_pdn.odb"
 
 # Kit link test
 # The withdrawn 2048x64 macro must not link with the flow's libraries, while a

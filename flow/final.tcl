@@ -1,6 +1,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-open_checkpoint 5_route {slow fast}
+open_checkpoint 5_eco {slow fast}
 
 # Antennas left by detailed routing
 # The router's own detours break a few nets that were clean at global route,
