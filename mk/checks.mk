@@ -12,7 +12,8 @@ TOP_SCAN ?= build/fec_top/2_scan.odb
 TOP_NETLIST ?= build/fec_top/1_synth.v
 
 .PHONY: signoff-bench-lane signoff-bench-top signoff-early-lane signoff-early-top signoff-layout-lane \
-        check-floorplan-lane check-floorplan-top check-floorplan-faults ci
+        check-floorplan-lane check-floorplan-top check-floorplan-faults check-floorplan-faults-top \
+        check-floorplan-routed ci
 
 # Sign-off runs on sources and early databases
 signoff-bench-lane:
@@ -56,6 +57,23 @@ check-floorplan-faults:
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/wrong_layer.log 2>&1
 	grep -q "^FAIL layers/signal_layers: .*TopMetal1" $(CHECKS)/wrong_layer.log
 	@echo "floorplan check fails on both faults"
+
+# The top's check must fail on two north pins swapped. It needs the placed top,
+# which CI does not build, so it is run by hand with check-floorplan-top.
+check-floorplan-faults-top:
+	mkdir -p $(CHECKS)
+	FAULT_SOURCE=$(TOP_PLACED) FAULT_TARGET=$(CHECKS)/fec_top.swapped_pins.odb FAULT_PORT=clk FAULT_SWAP=rst_n \
+	    $(OPENROAD) -no_init -exit scripts/floorplan_fault.tcl
+	! FLOORPLAN_LEVEL=fec_top FLOORPLAN_DB=$(CHECKS)/fec_top.swapped_pins.odb FLOORPLAN_SCAN_DB=$(TOP_SCAN) \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CHECKS)/swapped_pins.log 2>&1
+	grep -q "^FAIL ports/north/order: .* is rst_n, fec_top.pins.tcl has clk there" $(CHECKS)/swapped_pins.log
+	@echo "floorplan check fails on swapped pins"
+
+# The same targets on the routed levels, with the top's pin order
+check-floorplan-routed:
+	$(MAKE) --no-print-directory check-floorplan-lane LANE_PLACED=build/fec_lane/final.odb
+	$(MAKE) --no-print-directory check-floorplan-top TOP_PLACED=build/fec_top/final.odb
+	$(MAKE) --no-print-directory check-floorplan-faults-top TOP_PLACED=build/fec_top/final.odb
 
 # CI
 # Each step runs in its own make with its log in build/ci, so one failure stops

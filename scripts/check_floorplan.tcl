@@ -5,6 +5,7 @@ set database $env(FLOORPLAN_DB)
 set settings [expr {[info exists env(FLOORPLAN_SETTINGS)] ? $env(FLOORPLAN_SETTINGS) : "flow/$level.settings.tcl"}]
 set limits [expr {[info exists env(FLOORPLAN_LIMITS)] ? $env(FLOORPLAN_LIMITS) : "signoff/$level.limits.toml"}]
 set scan_database [expr {[info exists env(FLOORPLAN_SCAN_DB)] ? $env(FLOORPLAN_SCAN_DB) : $database}]
+set pins_file [expr {[info exists env(FLOORPLAN_PINS)] ? $env(FLOORPLAN_PINS) : "flow/$level.pins.tcl"}]
 
 # Targets of the specification
 array set target_utilization {fec_lane 0.54 fec_top 0.52}
@@ -99,17 +100,58 @@ proc port_edge {bterm die} {
     return [expr {[llength $edges] ? "split" : "unplaced"}]
 }
 
-proc port_center_x {bterm} {
-    set sum 0.0
+proc port_center {bterm} {
+    set sum_x 0.0
+    set sum_y 0.0
     set count 0
     foreach bpin [$bterm getBPins] {
         foreach shape [$bpin getBoxes] {
             lassign [box_um $shape] x0 y0 x1 y1
-            set sum [expr {$sum + ($x0 + $x1) / 2.0}]
+            set sum_x [expr {$sum_x + ($x0 + $x1) / 2.0}]
+            set sum_y [expr {$sum_y + ($y0 + $y1) / 2.0}]
             incr count
         }
     }
-    return [expr {$count ? $sum / $count : 0.0}]
+    return [expr {$count ? [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] : {0.0 0.0}}]
+}
+
+proc port_layers {bterm} {
+    set layers {}
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            lappend layers [[$shape getTechLayer] getName]
+        }
+    }
+    return [lsort -unique $layers]
+}
+
+# Port bits in the order of the groups
+# This repeats ordered_ports of flow/common.tcl on the database's port names,
+# because that file sets up a flow stage when it is sourced.
+proc ordered_bits {groups names} {
+    set ordered {}
+    foreach group $groups {
+        set matched {}
+        foreach pattern $group {
+            foreach name $names {
+                regexp {^[^\[]*} $name base
+                if {$base eq $pattern || ([string index $pattern end] eq "_" && [string match ${pattern}* $name])} {
+                    lappend matched $name
+                }
+            }
+        }
+        set keyed [lmap name [lsort -unique $matched] {
+            if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+                list $base $bit $name
+            } else {
+                list $name -1 $name
+            }
+        }]
+        foreach entry [lsort -index 0 [lsort -integer -index 1 $keyed]] {
+            lappend ordered [lindex $entry 2]
+        }
+    }
+    return $ordered
 }
 
 # Signal pins of a placed macro, as boxes in microns
@@ -281,25 +323,51 @@ foreach inst $memories {
 }
 
 # Ports
-set outside {}
-set signal_ports 0
+set signal_bterms {}
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-        continue
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend signal_bterms $bterm
     }
-    incr signal_ports
+}
+set signal_ports [llength $signal_bterms]
+
+# The top's pin order
+# The pins file is the one source of the order. Every port it names must stand
+# on its edge, on that edge's layer, in exactly that order, and no other
+# signal port may exist.
+if {$level eq "fec_top"} {
+    source $pins_file
+    set names [lmap bterm $signal_bterms {$bterm getName}]
+    set edge_of [dict create]
+    foreach edge {north west} groups [list $north_pins $west_pins] {
+        set missing {}
+        foreach group $groups {
+            if {[llength [ordered_bits [list $group] $names]] == 0} {
+                lappend missing $group
+            }
+        }
+        result [expr {[llength $missing] == 0}] ports/$edge/names \
+            [expr {[llength $missing] ? "[llength $missing] of the names in $pins_file match no port, such as [lindex $missing 0]" : "every name in $pins_file matches a port"}]
+        set order($edge) [ordered_bits $groups $names]
+        foreach name $order($edge) {
+            dict set edge_of $name $edge
+        }
+    }
+}
+
+set outside {}
+foreach bterm $signal_bterms {
     set name [$bterm getName]
     set edge [port_edge $bterm $die]
     if {$level eq "fec_lane"} {
         set wanted_edge north
-    } elseif {[regexp {^(dmd_|mac_|clk$|rst_n$)} $name]} {
-        set wanted_edge north
-    } elseif {[regexp {^(ring_|scan_|test_mode$)} $name]} {
-        set wanted_edge west
+    } elseif {[dict exists $edge_of $name]} {
+        set wanted_edge [dict get $edge_of $name]
     } else {
-        set wanted_edge any
+        lappend outside "$name on $edge, but not in [file tail $pins_file]"
+        set wanted_edge $edge
     }
-    if {$wanted_edge ne "any" && $edge ne $wanted_edge} {
+    if {$edge ne $wanted_edge} {
         lappend outside "$name on $edge, not $wanted_edge"
     }
     foreach bpin [$bterm getBPins] {
@@ -314,6 +382,51 @@ foreach bterm [$block getBTerms] {
 result [expr {[llength $outside] == 0}] ports/sides \
     [expr {[llength $outside] ? "[llength $outside] misplaced, such as [lindex $outside 0]" : "$signal_ports signal ports on their edges and layers"}]
 
+# Each edge's row, west to east on the north edge and south to north on the west edge
+if {$level eq "fec_top"} {
+    foreach edge {north west} axis {0 1} layer [list $floorplan(north_layer) $floorplan(west_layer)] {
+        set row {}
+        set off_layer {}
+        foreach bterm $signal_bterms {
+            if {[port_edge $bterm $die] ne $edge} {
+                continue
+            }
+            lappend row [list [lindex [port_center $bterm] $axis] [$bterm getName]]
+            if {[port_layers $bterm] ne [list $layer]} {
+                lappend off_layer "[$bterm getName] on [join [port_layers $bterm] {, }]"
+            }
+        }
+        set row [lsort -real -index 0 $row]
+        set placed [lmap entry $row {lindex $entry 1}]
+        set positions [lmap entry $row {lindex $entry 0}]
+
+        set mismatch -1
+        for {set index 0} {$index < max([llength $placed], [llength $order($edge)])} {incr index} {
+            if {[lindex $placed $index] ne [lindex $order($edge) $index]} {
+                set mismatch $index
+                break
+            }
+        }
+        set pitches {}
+        for {set index 1} {$index < [llength $positions]} {incr index} {
+            lappend pitches [format %.2f [expr {[lindex $positions $index] - [lindex $positions [expr {$index - 1}]]}]]
+        }
+        set pitches [lsort -real -unique $pitches]
+        set coordinate [expr {$axis ? "y" : "x"}]
+        if {$mismatch >= 0} {
+            set detail [format "pin %d of %d from the %s end is %s, %s has %s there" [expr {$mismatch + 1}] [llength $placed] \
+                [expr {$axis ? "south" : "west"}] [expr {[lindex $placed $mismatch] eq "" ? "missing" : [lindex $placed $mismatch]}] \
+                [file tail $pins_file] [expr {[lindex $order($edge) $mismatch] eq "" ? "none" : [lindex $order($edge) $mismatch]}]]
+        } else {
+            set detail [format "%d pins in the order of %s, %s from %.2f to %.2f um, pitch %s um" [llength $placed] \
+                [file tail $pins_file] $coordinate [lindex $positions 0] [lindex $positions end] [join $pitches {, }]]
+        }
+        result [expr {$mismatch < 0 && [lindex $pitches 0] > 0}] ports/$edge/order $detail
+        result [expr {[llength $off_layer] == 0}] ports/$edge/layer \
+            [expr {[llength $off_layer] ? "[llength $off_layer] pins off $layer, such as [lindex $off_layer 0]" : "every pin on $layer"}]
+    }
+}
+
 # Top level: corridor, lanes and outline
 if {$level eq "fec_top"} {
     set banks [lsort -real -index 0 [lmap inst $memories {concat [box_um [$inst getBBox]] [list $inst]}]]
@@ -327,9 +440,9 @@ if {$level eq "fec_top"} {
     }
     lassign $corridor corridor_left corridor_right
     set astray {}
-    foreach bterm [$block getBTerms] {
-        if {[regexp {^(dmd_|mac_|clk$|rst_n$)} [$bterm getName]]} {
-            set x [port_center_x $bterm]
+    foreach bterm $signal_bterms {
+        if {[dict exists $edge_of [$bterm getName]] && [dict get $edge_of [$bterm getName]] eq "north"} {
+            set x [lindex [port_center $bterm] 0]
             if {$x < $corridor_left || $x > $corridor_right} {
                 lappend astray [$bterm getName]
             }
