@@ -88,7 +88,9 @@ above a 40 um band that is kept free for pin access along the lanes.
 The longest wire runs from dispatch to the far end of lane 0's port strip (and,
 by symmetry, of lane 3's). For a die 3,450 um wide that is about 1,070 um
 across and 175 um down, 1,250 um in all. We allow 25% for routing around the
-strip's cells and take 1,600 um.
+strip's cells and take 1,600 um. This was derived on the planned outline. The
+frozen die is 4,090 um wide, and its longest such wire is measured by the
+routed top's timing rather than estimated here.
 
 We estimated its delay in OpenSTA at the slow corner (1.08 V, 125 C), with the
 signal-wire resistance and capacitance of the flow (2.07 ohm/um, 0.173 fF/um)

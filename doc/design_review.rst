@@ -168,8 +168,8 @@ plusarg. A cover marked planned has not passed yet.
      - serious
      - The lane core is widened to 960 µm (1,433 µm tall) and the top core to
        4,040 µm, which gives a 4,090 × 2,094 µm die, 1.95:1, with a 265 µm
-       logic strip. CHIEN_POSITIONS stays 4, and the planned lane size becomes
-       the 40,000 cells of the lane's limits.
+       logic strip. CHIEN_POSITIONS stays 4, and the planned size is replaced by
+       the design's own count (:doc:`specification`, Sizing).
      - The floorplan check on the placed designs of run r02 (outline, channels,
        utilizations, pin sides).
 

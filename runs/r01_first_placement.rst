@@ -20,8 +20,8 @@ the outline::
 The size comes from the key equation, which is inversionless and errors and
 erasures at once (122 GF multipliers of about 143 cells each, about 21,700
 cells). ``CHIEN_POSITIONS`` therefore stays at 4, the smallest value that
-keeps three trials, and the planned lane size becomes the 40,000 cells of
-the lane's limits. The fix for the outline was to widen the lane (r02).
+keeps three trials, and the planned size is replaced by the design's own
+count (specification, section Sizing). The fix for the outline was to widen the lane (r02).
 
 ==================  ===========  ===========
 Figure              fec_lane     fec_top

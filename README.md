@@ -112,13 +112,10 @@ in its commit. The outlines at freeze, which the outline target holds
 | fec_lane | 969.60 × 1,440.18 µm (1.396 mm²) | 960.00 × 1,432.62 µm (1.375 mm²) |
 | fec_top | 4,090.08 × 2,094.12 µm (8.565 mm²) | 4,040.16 × 2,041.20 µm (8.247 mm²) |
 
-The planned sizes of the requirements are 20,000 lane cells, 12,000 top cells
-and about 92,000 placed cells in all. The locked limits carry 40,000 and
-24,000. The lane came out at 43,056 logic cells and 50,184 placed cells because
-its key equation is inversionless with erasures (`doc/floorplan.rst`, Outlines
-from the first synthesis), so the block holds about 224,000 placed cells, over
-twice the customer's figure. CHIEN_POSITIONS stays at 4, the smallest value
-that keeps three trials.
+The block is more than twice the size that the requirements planned (about
+224,000 placed cells against about 92,000), because of the lane's key
+equation. The corrected planned size and its cause are given once, in
+`doc/specification.rst` (Sizing).
 
 ## Use
 
