@@ -245,30 +245,37 @@ What the flow reads against sign-off
 
 The flow repairs timing on its own estimates, and sign-off times the
 extracted layout. The top's first routed run (r04) passed placement with
-+0.36 ns and missed setup by 0.54 ns at sign-off, so the top's flow now reads
-closer to sign-off (``flow/fec_top.settings.tcl``, runs r06 and r07):
++0.36 ns and missed setup by 0.54 ns at sign-off. Since run r11 both levels
+read what sign-off reads, and the guard bands left are the ones that the
+remaining differences justify:
 
-- Wire capacitance per corner (``route(cap_scale)``): sign-off scales the
-  kit's nominal extraction by 1.12 at slow and 0.88 at fast, and the nominal
-  extraction stood 7 to 18% above the flow's placement estimate on r04's nets.
-  The top reads 1.176 at slow, 1.05 at typical and 0.88 at fast.
-- Clock wires are estimated on Metal2 to Metal5, where r06 routed them (half
-  on Metal2 and Metal3).
+- Cell views: synthesis and repair read the flow platform's copies of the
+  cell Liberty (revision 0.1.3), which sign-off times with. The flat timing
+  check reads both those and the PDK's own views (revision 0.1.4), on which
+  r10's hold stood 0.053 ns lower at the top and 0.03 ns lower in the lane.
+  Hold repair therefore aims at 0.13 ns at the top and 0.11 ns in the lane,
+  against the 0.08 ns that extraction alone needs.
+- Wires: every layer's resistance and capacitance at each corner comes from
+  a fit of sign-off's extraction against the routed wires of r10, per level
+  (``flow/layer_rc.tcl``, written by ``scripts/fit_layer_rc.py``). It includes
+  sign-off's scale of 1.12 at slow and 0.88 at fast, Metal5 at 0.228 fF/µm at
+  slow (the platform gives 0.086) and cuts at 20 Ω (the platform gives 2 Ω).
+  Over the top's 21,541 signal nets the placement estimate now reads a median
+  of 1.00 of the extracted capacitance (1.10 before), and nets over 500 µm,
+  weighted by their routed layers, 1.02 (0.54 before). The per-corner scale
+  of earlier runs is gone.
+- Clock wires are estimated on Metal2 to Metal5, where r06 routed them.
 - Slew and capacitance are repaired 20% inside their limits, at placement,
   after the tree and again at global route, for the buffer memories' pins.
-- Setup is repaired to 0.2 ns at global route, and hold repair keeps 0.2 ns
-  of setup slack.
-- A lane clock pin more than 250 µm from its driver gets a ``buf_16`` beside
-  it (r10): in r07 one buffer drove two lane clk pins 700 and 800 µm away.
-
-The lane keeps the flow it was signed off with (r03), which reads the
-platform's values. Two gaps remain open: the platform's Metal5
-capacitance is about half of what sign-off extracts (0.086 against
-0.200 fF/µm in a fit over 6,618 nets of r08), which makes global route read
-long Metal5 nets as fast; and the flow repairs against the PDK's own
-standard-cell Liberty (revision 0.1.4) while sign-off times with the flow
-platform's copies (revision 0.1.3), so the two read the same layout
-differently (flat timing of r10: +0.068 ns setup and +0.001 ns hold on the
-PDK's views, against sign-off's +0.198 and +0.054 ns).
+- Setup is repaired to 0.2 ns at global route, and hold repair keeps 0.2 ns of
+  setup slack. The per-net spread of the fit (the 10th to 90th percentile of
+  estimate over extraction is 0.84 to 1.35 on long nets) still justifies this
+  margin.
+- A memory input short of hold gets its delay cell at the pin before hold
+  repair, so that the delay cannot land on a driver shared with the write
+  enable (r08).
+- The ECO stage (``flow/eco.tcl``) extracts the routed database as sign-off
+  does and repairs what still misses there, so a last miss is fixed on
+  sign-off's own parasitics.
 
 None of this enters the SDC files: sign-off reads them as committed.

@@ -137,11 +137,29 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# Only the classes that miss are repaired, because each repair spends slack
+# of another kind: on the lane of r11 a hold repair run without a hold miss
+# took setup from +0.389 to +0.065 ns.
+proc missed {pattern} {
+    global before
+    dict for {key value} $before {
+        if {[string match $pattern $key] && ([string match *_ns $key] ? $value < 0 : $value > 0)} {
+            return 1
+        }
+    }
+    return 0
+}
 global_route -start_incremental
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
-repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $cts(hold_setup_margin) \
-    -max_buffer_percent $cts(hold_buffer_percent)
+if {[missed *_violations]} {
+    repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+}
+if {[missed setup_*]} {
+    repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
+}
+if {[missed hold_*]} {
+    repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $cts(hold_setup_margin) \
+        -max_buffer_percent $cts(hold_buffer_percent)
+}
 
 # Legalize new and resized cells only
 # Every unchanged cell is LOCKED for the placer and gets its own status back.

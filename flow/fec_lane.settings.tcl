@@ -38,9 +38,10 @@ set place(timing_driven) 1
 set place(clean_setup) 1
 # Setup is repaired to 0.3 ns of slack, since the clock tree and routing take some back
 set place(setup_margin) 0.3
-# Slew and capacitance are repaired to the limits themselves (the tool's default)
-set place(slew_margin) 0
-set place(cap_margin) 0
+# The lane memory's A_DOUT nets reached 74 fF at sign-off in r11's first
+# build (at most 64), so repair aims 20% inside both limits, as at the top
+set place(slew_margin) 20
+set place(cap_margin) 20
 
 # Clock tree
 # Liberty's fanout limit of 8 holds on clock nets too, so a leaf cluster has

@@ -30,3 +30,7 @@ Setup, func, slow               −0.537 ns, 65 endpoints   not routed
 SRAM data-pin slew and load     25 pins over              not routed
 Clock-pin slew, typical         243.6 ps, 23 pins         not routed
 ==============================  ========================  ===========
+
+Since r11 this script is gone. Its place is taken by ``flow/eco.tcl``, a stage
+of the Makefile at both levels between detailed routing and the final stage,
+which extracts the database in a session of its own before repairing it.
