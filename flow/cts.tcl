@@ -198,43 +198,49 @@ if {[info exists cts(wire_reach)]} {
 puts "clock repeaters added on long trunk wires: $repeated"
 detailed_placement
 
-# Gated branch roots
+# Gated branch drivers
 # The builder places the root buffer of a gated branch among its registers,
 # while the gate stays beside its enable logic, and the gate's weak output
-# then drives the wire between them and a buf_16 input. In r10 a gate 120 um
-# from its root reached 0.280 ns at slow. Moving either cell did not hold,
-# since the rows there are full and legalization took it 60 to 90 um away
-# again. Once the cells are legal, a root farther than cts(gate_reach) from
-# its gate is therefore resized to cts(gate_root_buffer), whose input carries
-# a fifth of the load.
-set resized 0
+# then drives the wire between them. In r10 a gate 120 um from its root
+# reached 0.280 ns at slow. Moving either cell did not hold, since the rows
+# there are full and legalization took it 60 to 90 um away again, and a
+# smaller root left 0.250 ns at a gate 210 um away. Once the cells are legal,
+# a gate farther than cts(gate_reach) from its root gets a buffer of its own
+# beside it, which drives the long wire instead.
+set gate_buffers 0
 if {[info exists cts(gate_reach)]} {
     set reach [expr {round($cts(gate_reach) * 1000)}]
-    set small [[ord::get_db] findMaster $cts(gate_root_buffer)]
-    foreach gate [concat {*}[lmap master $cts(gate_cells) {instances_of $master}]] {
-        set output [$gate findITerm [lindex $cts(gate_pins) 1]]
-        set net [$output getNet]
-        if {$net eq "NULL"} {
+    set gates {}
+    foreach master $cts(gate_cells) {
+        lappend gates {*}[get_cells -quiet -filter "ref_name == $master" *]
+    }
+    foreach output [get_pins -quiet -of_objects $gates -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $output]
+        if {[llength $net] == 0} {
             continue
         }
-        set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
-        if {[llength $loads] != 1} {
+        lassign [[sta::sta_to_db_pin $output] getAvgXY] found gate_x gate_y
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set far 0
+        foreach load $loads {
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+            if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+                set far 1
+            }
+        }
+        if {!$far} {
             continue
         }
-        set root [[lindex $loads 0] getInst]
-        if {![string match clkbuf_* [$root getName]]} {
-            continue
-        }
-        lassign [$output getAvgXY] found gate_x gate_y
-        lassign [[lindex $loads 0] getAvgXY] found root_x root_y
-        if {abs($gate_x - $root_x) + abs($gate_y - $root_y) <= $reach} {
-            continue
-        }
-        $root swapMaster $small
-        incr resized
+        insert_buffer -buffer_cell $cts(gate_buffer) -net $net -load_pins $loads \
+            -location [list [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0}]] \
+            -buffer_name clkgate_$gate_buffers -net_name clknet_gate_$gate_buffers
+        incr gate_buffers
     }
 }
-puts "gated branch roots resized: $resized"
+puts "clock gates given a buffer beside them: $gate_buffers"
+if {$gate_buffers > 0} {
+    detailed_placement
+}
 
 # Port budgets follow the tree
 # The SDC is read again once the tree exists, so that at_mean_arrival gives

@@ -69,7 +69,9 @@ set cts(setup_margin) 0.2
 # 0.053 ns shorter than the platform's copies that repair reads (r10, flat
 # timing), so repair aims that much higher to keep margin on both.
 set cts(hold_margin) 0.13
-set cts(hold_buffer_percent) 5
+# With the kit views' margin and the memory delay cells, hold repair on r10's
+# placement stopped at 5% with RSZ-0060
+set cts(hold_buffer_percent) 8
 # In r06 a hold buffer at the input stage's byte count, which feeds both a
 # memory address (hold) and the write enable (setup), left the enable 0.06 ns
 # short at sign-off; hold repair keeps this much setup slack
@@ -88,11 +90,11 @@ set cts(leaf_buffer) sg13g2_buf_8
 # Block clock pins farther than this (um) from their driver get a buffer beside them
 set cts(block_reach) 250
 set cts(block_buffer) sg13g2_buf_16
-# Gated branch roots farther than this (um) from their clock gate get a smaller buffer
+# Clock gates farther than this (um) from their branch get a buffer beside them
 set cts(gate_cells) {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set cts(gate_pins) {CLK GCLK}
-set cts(gate_reach) 20
-set cts(gate_root_buffer) sg13g2_buf_4
+set cts(gate_reach) 40
+set cts(gate_buffer) sg13g2_buf_8
 # Trunk loads farther than this (um) from their driver get a repeater halfway
 set cts(wire_reach) 750
 
