@@ -150,11 +150,20 @@ proc missed {pattern} {
     return 0
 }
 global_route -start_incremental
-if {[missed *_violations]} {
+set designed [missed *_violations]
+if {$designed} {
     repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 }
+
+# repair_design sizes its new buffers for the limits, not for timing: on the
+# lane of r11 it split an overloaded net behind a buf_1 that then drove
+# 168 fF (0.86 ns), and setup fell from +0.321 ns before the stage to
+# +0.028 ns at sign-off. After it, setup is repaired back to this slack.
+set designed_setup_margin 0.2
 if {[missed setup_*]} {
     repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
+} elseif {$designed} {
+    repair_timing -setup -setup_margin $designed_setup_margin -repair_tns 100
 }
 if {[missed hold_*]} {
     repair_timing -hold -hold_margin $cts(hold_margin) -setup_margin $cts(hold_setup_margin) \

@@ -120,16 +120,19 @@ equation. The corrected planned size and its cause are given once, in
 ## Use
 
 Tools needed: the machine's `signoff` command (the project's sign-off), Yosys
-with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and
-the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every result and is not
-committed.
+with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
+the IHP SG13G2 PDK in `$PDK_ROOT`, and the IHP platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, whose copies of the cell Liberty the
+flow reads because sign-off times with them. `build/` holds every result and
+is not committed.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: benches, coverage and mutants at both levels, the lane flow through global placement with its scan shift, early constraint checks, the floorplan check and the project's own checks |
 | `make signoff` | every level from the RTL to GDS, then `signoff` at both levels and the project's own checks on the final netlists (hours; never run it with `-n`) |
-| `make lane-final lane-abstract top-final` | both levels to routed databases and GDS |
+| `make lane-final lane-abstract top-final` | both levels to routed databases and GDS, through the ECO stage (`lane-eco`, `top-eco`) |
 | `make check-kit` | the withdrawn 2048x64 SRAM must fail to link |
+| `make ring-feeds` | writes sign-off's supply feed points from the top's ring (`check-ring-feeds` compares them) |
 
 The flow runs OpenROAD at 8 threads for the lane and 6 for the top
 (`LANE_THREADS`, `TOP_THREADS`); another count gives another layout. A stage
