@@ -94,13 +94,13 @@ which takes 122 GF(256) multipliers of about 143 cells each (about 21,700
 cells) in every lane. P stays at 4, the smallest value that keeps three
 trials, so nothing else can be given up for size.
 
-=====================================  ===========  ===========
-Size                                   Planned      Design
-=====================================  ===========  ===========
-Lane, logic cells after synthesis      20,000       43,068
-Top, own logic cells after synthesis   12,000       14,314
-Placed cells, four lanes and top       about 92,000 224,151
-=====================================  ===========  ===========
+=====================================  ============  ===========
+Size                                   Planned       Design
+=====================================  ============  ===========
+Lane, logic cells after synthesis      20,000        43,068
+Top, own logic cells after synthesis   12,000        14,314
+Placed cells, four lanes and top       about 92,000  224,151
+=====================================  ============  ===========
 
 The design's figures come from the synthesis of the frozen RTL and from the
 routed layouts of runs r03 and r10. The locked limits keep their own cell

@@ -23,6 +23,8 @@ r08    top     GDS, timing checks    −0.331      −0.520    +0.059  0        
 r09    lane    clean run, PASS       +0.353      0         +0.048  0         0      770,196
 r09    top     clean run, PASS       +0.262      0         +0.009  0         0      443,191
 r10    top     GDS, sign-off pass    +0.198      0         +0.054  0         0      443,218
+r11    lane    clean run, PASS       +0.215      0         +0.063  0         0      769,799
+r11    top     clean run, gatesim    +0.451      0         +0.056  0         0      430,784
 =====  ======  ====================  ==========  ========  ======  ========  =====  ============
 
 From r03 on the figures are sign-off's, with extracted parasitics: setup at
@@ -33,10 +35,12 @@ r06 to r08 were judged by sign-off's timing checks alone
 (``signoff run --only timing``) before a whole run; r07's whole run passed.
 r08 was an experiment on a copy of the build and was not kept. r09 is one
 clean ``make signoff`` of both levels from a fresh checkout; r10 is the top
-with buffers beside the far lane clock pins, signed off whole.
+with buffers beside the far lane clock pins, signed off whole. r11 is the
+flow aligned with sign-off, built from a fresh checkout, with the lane
+signed off and the top failing only its gate-level bench.
 
 Records: :doc:`r01_first_placement`, :doc:`r02_lane_widened`,
 :doc:`r03_lane_signoff`, :doc:`r04_top_signoff`, :doc:`r05_top_eco_attempt`,
 :doc:`r06_top_calibrated`, :doc:`r07_top_timing_met`,
 :doc:`r08_top_memory_hold`, :doc:`r09_clean_signoff`,
-:doc:`r10_top_lane_clock_pins`.
+:doc:`r10_top_lane_clock_pins`, :doc:`r11_clean_signoff`.

@@ -9,49 +9,52 @@ quarter, a half and three quarters of its parity count erased, taking the
 least reliable bytes. Corrected information bytes go to the MAC in arrival
 order, with a status word for every codeword.
 
-<img src="runs/r10_top_final.png" width="480" alt="fec_top routed, run r10">
+<img src="runs/r11_top_final.png" width="480" alt="fec_top routed, run r11">
 
-*fec_top routed (run r10): buffer macros along the north edge, the logic
+*fec_top routed (run r11): buffer macros along the north edge, the logic
 strip, and the four lanes along the south edge.*
 
 ## Targets and results
 
-Both levels pass the machine's `signoff` whole. One clean `make signoff` from
-a fresh checkout (run r09, flow of commit cfe08b9) built both levels from the
-RTL to GDS and gave SIGNOFF PASS for fec_lane and fec_top. The top's flow then
-gained a buffer beside each far lane clock pin (run r10, the flow as last
-changed in commit 92fc78f), which passed a whole top sign-off run again
-(SIGNOFF PASS, figures in `runs/signoff.csv`) but has not yet had a clean
-`make signoff` of its own.
-One of the project's own checks still misses on the top (below), so the
-design is **not signed off** by the requirements' rule, which asks for those
-to pass too. Timing is sign-off's, with extracted parasitics and 5% OCV:
-setup at slow (1.08 V, 125 C), hold at fast.
+The figures below come from run r11 (`runs/r11_clean_signoff.rst`): a fresh
+clone of commit 56d8cbc ran `make signoff`, and the same clone, brought to
+commit caa74ea (the ECO's setup repair after a fanout repair), rebuilt the
+lane from its ECO stage and the top from its floorplan and ran sign-off and
+the project's own checks as `make signoff` does. The flow of caa74ea is the
+flow of this commit. fec_lane gives **SIGNOFF PASS**. fec_top passes 29
+checks and fails one, its gate-level bench, because of a power-up fault in
+the RTL (below), so the design is **not signed off**. Timing is sign-off's,
+with extracted parasitics and 5% OCV: setup at slow (1.08 V, 125 C), hold at
+fast.
 
 | Target | Required | fec_lane | fec_top | Source |
 |---|---|---|---|---|
-| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.353 ns | +0.198 ns | r03/r09, r10 |
-| Hold, fast corner | ≥ 0 | +0.048 ns | +0.054 ns | r03/r09, r10 |
-| Clock-pin slew, typical | ≤ 150 ps | 70 ps | 83.9 ps | r03, r10 |
-| Slew, capacitance, fanout | kit and SDC limits | met | met | r03/r09, r10 |
-| DRC, LVS, antennas, routing | clean | clean | clean | r03/r09, r10 |
-| Static IR drop | 1.5% a level | 0.067% | 0.080% | r03, r10 |
-| Power, workload | – | 20.35 mW | 108.3 mW with the lanes | r03, r10 |
+| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.215 ns | +0.451 ns | r11 |
+| Hold, fast corner | ≥ 0 | +0.063 ns | +0.056 ns | r11 |
+| Clock-pin slew, typical | ≤ 150 ps | 70.0 ps | 95.7 ps | r11 |
+| Slew, capacitance, fanout | kit and SDC limits | met | met | r11 |
+| DRC, LVS, antennas, routing | clean | clean | clean | r11 |
+| Static IR drop, fed at the pins / the ring | 1.5% a level | 0.103% | 0.533% (6.4 mV) | r11 |
+| Gate-level bench, random starts | pass | pass | fails seeds 2 and 3 | r11 |
+| Power, workload | – | 19.58 mW | 105.6 mW with the lanes | r11 |
 | Throughput, workload run | 2.0 bytes a cycle | – | 2.000 | `fec_top_tb` workload |
 | Lane latency, idle lane | ≤ 720 cycles | 478 | – | `fec_lane_tb` latency |
 | Coverage, lines / branches | 90% / 90% | 99.6% / 98.9% | 99.0% / 98.5% | r09, r10 |
 | Mutants, all / control | 85% / 70% | 90% / 95% | 100% / 100% | r09, r10 |
-| Logic cells (planned 20,000 / 12,000) | size check ≤ 1.5 × limit | 43,056 | 14,314 | synthesis |
-| Placed cells (planned about 92,000 in all) | – | 50,184 each | 23,415 own, 224,151 in all | r03, r10 |
+| Logic cells (planned 20,000 / 12,000) | size check ≤ 1.5 × limit | 43,055 | 14,308 | r11 |
+| Placed cells (planned about 92,000 in all) | – | 50,246 each | 22,840 own, 223,824 in all | r11 |
 | CHIEN_POSITIONS | 4 to 8 | 4 (TRIALS_MAX 3) | – | specification |
-| Utilization at the floorplan | 54% / 52% | 53.87% | 51.79% | r02 |
-| Outline | top about 2:1 | 969.6 × 1,440.2 µm | 4,090 × 2,094 µm, 1.95:1 | r03, r10 |
+| Utilization at the floorplan | 54% / 52% | 53.87% | 51.79% | r11 |
+| Outline (die area goal) | ≤ 1,400,000 / 8,570,000 µm² | 1,396,398 µm² | 8,565,055 µm², 1.95:1 | r11 |
 | Channels between lanes | ≤ 40 µm | – | 39.84 µm | r02 |
 
-The project's own checks on r10: four-state reset runs, TopMetal2 spacing,
-scan shift through every chain (lane 2 chains, top 9) and flat timing (with
-the PDK's Liberty and with sign-off's copies) pass; the clock-pin slew check
-passes on the lane and misses on the top.
+The project's own checks on r11: four-state reset runs, TopMetal2 spacing,
+scan shift through every chain (lane 2 chains, top 9), flat timing with
+sign-off's cell views, the floorplan and scan targets on both routed levels
+(with the top's pin order) and the feed points against the built ring pass.
+The clock-pin slew check passes on the top (worst 0.195 ns at slow) and
+misses on the lane by one pin (0.257 ns), and flat timing on the PDK's own
+cell views misses setup by 0.009 ns inside the lanes.
 
 The rates of the other burst shapes are in `doc/rates.rst` and measured by the
 top testbench: depth 1 gives 1.000, depth 5 1.998, and an 8160-byte burst
@@ -61,44 +64,47 @@ bytes a cycle, as the specification states.
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL of both
-levels at full size, both testbenches (every run passes, the top one with a
-cycle comparison against the model), coverage and mutants at both levels,
-constraints of both modes, the flow from RTL to GDS at both levels with scan
-chains, clock trees and routed lane views, sign-off of both levels, and the
-project's own checks, each written and seen to fail on a bad input (four-state
-reset run, scan shift through every chain, flat timing, TopMetal2 spacing,
-clock-pin slew, floorplan and scan targets).
+levels at full size, both testbenches (every run passes from a reset state of
+all zeros or all ones, the top one with a cycle comparison against the model),
+coverage and mutants at both levels, constraints of both modes, the flow from
+RTL to GDS at both levels with scan chains, clock trees, an ECO stage and
+routed lane views, sign-off of the lane, and the project's own checks, each
+written and seen to fail on a bad input (four-state reset run, scan shift
+through every chain, flat timing, TopMetal2 spacing, clock-pin slew,
+floorplan and scan targets, feed points).
 
-How the top closed (runs r04 to r10, `doc/constraints.rst`, What the flow
-reads against sign-off): the flow's wire capacitance is scaled per corner as
-sign-off extracts it (1.12 at slow, 0.88 at fast, plus 5% measured on r04),
-clock leaves wider than 300 µm are divided by position, a lane clock pin far
-from its driver gets a buffer beside it, slew and load are repaired 20%
-inside the limits of the buffer memories' pins, and setup is repaired to
-0.2 ns at global route. No RTL change was needed. The lane keeps the flow it
-was signed off with; rebuilt from a clean checkout in r09, it gave the same
-database, byte for byte.
+How the flow reads what sign-off reads (run r11, `doc/constraints.rst`, What
+the flow reads against sign-off): synthesis and repair use the flow
+platform's cell Liberty that sign-off times with, every layer's R and C per
+corner comes from a fit of sign-off's extraction (`flow/layer_rc.tcl`,
+written by `scripts/fit_layer_rc.py`), hold repair keeps margin for the PDK's
+own views, a memory input short of hold gets its delay at the pin, clock
+gates far from their branch get a buffer beside them, long trunk wires get a
+repeater, and an ECO stage (`flow/eco.tcl`) repairs what still misses on
+sign-off's own extraction. The top is fed at its ring only, at the feed
+points that `doc/integration.rst` allows the chip
+(`signoff/fec_top.feeds.toml`). No RTL change was made.
 
 Open, each in `signoff/pending` with its figure:
 
-- the project's clock-pin slew check on the top: 3 clock-path pins over the
-  SDC's 0.25 ns limit at slow (none at typical or fast), a leaf buffer input
-  (0.283 ns) and the clock gate of configuration channel 36 with its root
-  buffer (0.280 ns); the register clock pins pass.
+- the top's gate-level bench fails at two of sign-off's three random-start
+  seeds. The RTL bench itself fails at seeds 3, 5 and 8 of 2 to 9 when it
+  starts from random values, and the netlists of r10 and of the r11 trial
+  fail other seeds, so this is a power-up fault in the RTL that the earlier
+  runs did not happen to hit. It needs an RTL fix, and with it a rebuild of
+  both levels;
+- the project's clock-pin slew check on the lane: its root buffer's input
+  behind the clk port, 0.257 ns at slow against 0.25 ns;
+- flat timing on the PDK's own cell views (revision 0.1.4): setup −0.009 ns
+  on the lanes' internal register paths, which sign-off's views (revision
+  0.1.3) read at +0.215 ns.
 
-Also open: a clean `make signoff` of this commit's flow. r10 passed a whole
-top sign-off run, but from a copy of an earlier build folder, not from a
-fresh checkout; r09's clean run covers the flow of the commit before.
-
-Weak spots found and not yet fixed (runs r07 to r10): the platform's Metal5
-capacitance is about half of what sign-off extracts, so global route reads
-long nets as fast; a hold buffer on the input stage's byte count can land on
-the write enable's path (it did at 8 threads, r08); the flow repairs against
-the PDK's standard-cell Liberty (revision 0.1.4) while sign-off times with the
-flow platform's copies (revision 0.1.3), and r07 met sign-off while missing
-flat timing on the PDK's views by 0.017 ns (setup) and 0.036 ns (hold). The
-flow's results repeat only at the same thread count, so the Makefile pins the
-lane at 8 threads and the top at 6.
+Weak spots found and not yet fixed: the lane's setup path runs through buffer
+trees of `buf_1` that placement built for a high fanout, and one ECO buffer
+still drives 172 fF there. The flow's results repeat only at the same thread
+count, so the Makefile pins the lane at 8 threads and the top at 6. The
+whole `make signoff` of caa74ea has not run as one command (r11 describes the
+steps that were run).
 
 ## RTL freeze
 
