@@ -64,8 +64,9 @@ bytes a cycle, as the specification states.
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL of both
-levels at full size, both testbenches (every run passes from a reset state of
-all zeros or all ones, the top one with a cycle comparison against the model),
+levels at full size, both testbenches (every test passes in sign-off's bench check, the top one
+with a cycle comparison against the model; from random starts the top bench
+fails, see below),
 coverage and mutants at both levels, constraints of both modes, the flow from
 RTL to GDS at both levels with scan chains, clock trees, an ECO stage and
 routed lane views, sign-off of the lane, and the project's own checks, each
