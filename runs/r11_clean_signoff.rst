@@ -138,7 +138,30 @@ r11's final netlist             2, 3
 
 So the fault is in the RTL and shows wherever the simulator's random start
 puts a bad value, and sign-off's three seeds simply hit it this time. All
-zeros and all ones pass. The cause and an RTL fix are open (``signoff/pending``).
+zeros and all ones pass.
+
+A traced copy of the RTL bench found the cause. The bench pulls ``rst_n``
+low at 1 ns, but when ``u_core_reset.stage2`` starts at 0, ``core_rst_n``
+is low from time zero and never falls. In two-state simulation the lanes'
+``always @(posedge clk or negedge rst_n)`` flops then clear only on a clock
+edge, and a flop behind a clock gate that stays closed through reset keeps
+its start value. In ``fec_correct`` that is ``beat_total`` (behind
+``u_list_gate``): ``fetch`` is ``beat_index != beat_total``, so as soon as
+reset ends the lane fetches beats from unwritten memory words, and
+``col_valid`` is high at cycle 47 (seed 3, lane 0). The channel ``fields``
+of ``fec_config`` have the same gap, which showed in the ``ring`` and
+``framing`` tests once the first was cured. The kit's flops clear on the
+level of their reset pin, so a chip would not fail this way.
+
+Opening ``u_list_gate`` and the channel gates while reset is low
+(``.enable (start || !rst_n)``, and the same on each channel's write enable)
+passed the RTL bench from random starts at seeds 2 to 9 in ``depth1``,
+``resets``, ``ring`` and ``framing`` (``depth1`` also at seeds 2 to 49).
+Moving only ``beat_total`` to the free clock cured ``depth1`` but not
+``ring`` and ``framing``. The fix is not in the RTL yet, because it needs a
+rebuild and sign-off of both levels, and the other gated registers (syndrome,
+ranker, key equation, Chien search, burst buffer and queue) have the same
+gap without a failure seen so far. It stays in ``signoff/pending``.
 
 The project's own checks
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -92,8 +92,13 @@ Open, each in `signoff/pending` with its figure:
   seeds. The RTL bench itself fails at seeds 3, 5 and 8 of 2 to 9 when it
   starts from random values, and the netlists of r10 and of the r11 trial
   fail other seeds, so this is a power-up fault in the RTL that the earlier
-  runs did not happen to hit. It needs an RTL fix, and with it a rebuild of
-  both levels;
+  runs did not happen to hit. When the core reset synchronizer starts at 0
+  its output never falls, and in two-state simulation registers behind a
+  clock gate that stays closed through reset (`fec_correct`'s `beat_total`,
+  `fec_config`'s channel fields) are never cleared. A chip would clear them
+  on the reset level. Opening those gates during reset passed the RTL bench
+  from random starts (r11 record); it is not yet in the RTL, since it needs a
+  rebuild and sign-off of both levels;
 - the project's clock-pin slew check on the lane: its root buffer's input
   behind the clk port, 0.257 ns at slow against 0.25 ns;
 - flat timing on the PDK's own cell views (revision 0.1.4): setup −0.009 ns
