@@ -155,8 +155,8 @@ level of their reset pin, so a chip would not fail this way.
 
 Opening ``u_list_gate`` and the channel gates while reset is low
 (``.enable (start || !rst_n)``, and the same on each channel's write enable)
-passed the RTL bench from random starts at seeds 2 to 9 in ``depth1``,
-``resets``, ``ring`` and ``framing`` (``depth1`` also at seeds 2 to 49).
+passed every one of the RTL bench's 11 tests from random starts at seeds 2
+to 9 (``depth1`` also at seeds 2 to 49), in a build outside the repository.
 Moving only ``beat_total`` to the free clock cured ``depth1`` but not
 ``ring`` and ``framing``. The fix is not in the RTL yet, because it needs a
 rebuild and sign-off of both levels, and the other gated registers (syndrome,
