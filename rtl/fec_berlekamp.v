@@ -25,6 +25,7 @@ module fec_berlekamp (
 
     fec_clock_gate u_clock_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (load | iterate),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)

@@ -117,6 +117,7 @@ module fec_burst_buffer (
 
     fec_clock_gate u_capture_gate0 (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (bank_read_made[0]),
         .test_enable (scan_en),
         .gated_clk   (capture_clk0)
@@ -124,6 +125,7 @@ module fec_burst_buffer (
 
     fec_clock_gate u_capture_gate1 (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (bank_read_made[1]),
         .test_enable (scan_en),
         .gated_clk   (capture_clk1)
@@ -131,6 +133,7 @@ module fec_burst_buffer (
 
     fec_clock_gate u_capture_gate2 (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (bank_read_made[2]),
         .test_enable (scan_en),
         .gated_clk   (capture_clk2)
@@ -138,6 +141,7 @@ module fec_burst_buffer (
 
     fec_clock_gate u_capture_gate3 (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (bank_read_made[3]),
         .test_enable (scan_en),
         .gated_clk   (capture_clk3)

@@ -50,6 +50,7 @@ module fec_burst_queue (
 
             fec_clock_gate u_gate (
                 .clk         (clk),
+                .rst_n       (rst_n),
                 .enable      (write & (write_pointer == index)),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)

@@ -33,6 +33,7 @@ module fec_chien_forney #(
 
     fec_clock_gate u_search_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (load | step),
         .test_enable (scan_en),
         .gated_clk   (search_clk)
@@ -337,6 +338,7 @@ module fec_chien_forney #(
 
             fec_clock_gate u_entry_gate (
                 .clk         (clk),
+                .rst_n       (rst_n),
                 .enable      (write_enable),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)

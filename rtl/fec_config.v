@@ -147,6 +147,7 @@ module fec_config (
 
             fec_clock_gate u_gate (
                 .clk         (clk),
+                .rst_n       (rst_n),
                 .enable      (write_strobe & (copy_channel == channel)),
                 .test_enable (scan_en),
                 .gated_clk   (channel_clk)

@@ -37,6 +37,7 @@ module fec_correct (
 
     fec_clock_gate u_list_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (start),
         .test_enable (scan_en),
         .gated_clk   (list_clk)

@@ -40,6 +40,7 @@ module fec_ranker (
 
     fec_clock_gate u_accumulate_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (byte_valid),
         .test_enable (scan_en),
         .gated_clk   (accumulate_clk)
@@ -47,6 +48,7 @@ module fec_ranker (
 
     fec_clock_gate u_held_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (hold),
         .test_enable (scan_en),
         .gated_clk   (held_clk)
