@@ -121,6 +121,7 @@ proc open_netlist {} {
     read_constraints
     set_parasitics
     set_dont_use $kit(dont_use)
+    set_repair_dont_use
 }
 
 proc open_checkpoint {name {corners slow}} {
@@ -131,6 +132,16 @@ proc open_checkpoint {name {corners slow}} {
     set_parasitics $corners
     set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
     set_dont_use $kit(dont_use)
+    set_repair_dont_use
+}
+
+# Cells that a level keeps out of the repair commands' choice (buffering,
+# sizing), beside the kit's own list
+proc set_repair_dont_use {} {
+    global place
+    if {[info exists place(repair_dont_use)]} {
+        set_dont_use $place(repair_dont_use)
+    }
 }
 
 proc save_checkpoint {name} {

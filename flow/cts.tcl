@@ -163,6 +163,37 @@ if {[info exists cts(block_reach)]} {
 }
 puts "clock buffers added beside block clock pins: $beside"
 
+# Clock ports
+# The builder places its root buffers at the middle of their sinks, so the
+# clock port drives the wire to them through the neighbour's cell that the SDC
+# assumes. In the lane of r11 the root lay about 450 um from the clk port and
+# its input reached 0.257 ns at slow. Where a level sets cts(port_buffer),
+# each clock input port gets that buffer just inside the core beside it,
+# which then drives the long wire.
+set port_buffers 0
+if {[info exists cts(port_buffer)]} {
+    set core [$block getCoreArea]
+    set inset 10000
+    foreach port [get_ports -quiet [get_property [all_clocks] sources]] {
+        set bterm [sta::sta_to_db_port $port]
+        if {[$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+        set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+        set net [get_nets -of_objects $port]
+        insert_buffer -buffer_cell $cts(port_buffer) -net $net \
+            -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name clkport_$port_buffers -net_name clknet_port_$port_buffers
+        incr port_buffers
+    }
+}
+puts "clock buffers added beside clock ports: $port_buffers"
+
 # Long clock wires
 # A trunk net whose load lies farther than cts(wire_reach) from its driver
 # gets a repeater halfway, since in r10 a buf_16 reached a leaf buffer 1.2 mm
@@ -171,7 +202,7 @@ set repeated 0
 if {[info exists cts(wire_reach)]} {
     set reach [expr {round($cts(wire_reach) * 1000)}]
     set drivers {}
-    foreach pattern {clkbuf_* delaybuf_* clksplit_* clkspan_* clkblock_*} {
+    foreach pattern {clkbuf_* delaybuf_* clksplit_* clkspan_* clkblock_* clkport_*} {
         lappend drivers {*}[get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "direction == output"]
     }
     foreach driver $drivers {

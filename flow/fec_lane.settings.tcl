@@ -36,6 +36,14 @@ set pdn(memory_strap_offset) 4.0
 set place(density) 0.75
 set place(timing_driven) 1
 set place(clean_setup) 1
+# Repair buffers no weaker than buf_2. In r11 placement strung up to eight
+# buf_1 levels behind one register output (u_correct.remaining[0], 3.7 ns of
+# an 8.2 ns path, and fanout16761 from the ECO on 174 fF). A buf_1 level's
+# delay follows its load, and the kit's own views (revision 0.1.4) give pins a
+# capacitance range whose maximum lies about 7% above the platform copies'
+# value, so those paths read 0.33 ns slower there (r11 lane: +0.323 against
+# -0.009 ns) and the flat check on the kit's views failed.
+set place(repair_dont_use) {sg13g2_buf_1}
 # Setup is repaired to 0.3 ns of slack, since the clock tree and routing take some back
 set place(setup_margin) 0.3
 # The lane memory's A_DOUT nets reached 74 fF at sign-off in r11's first
@@ -46,6 +54,10 @@ set place(cap_margin) 20
 # Clock tree
 # Liberty's fanout limit of 8 holds on clock nets too, so a leaf cluster has
 # at most 8 sinks.
+# The root buffers sit at the middle of their sinks, about 450 um from the
+# clk port in r11 (0.257 ns at slow at the root's input), so the port gets a
+# buffer of its own beside it
+set cts(port_buffer) sg13g2_buf_16
 set cts(root_buffer) sg13g2_buf_16
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(cluster_size) 8

@@ -39,6 +39,9 @@ set pdn(memory_strap_pitch) 18.0
 set pdn(memory_strap_offset) 4.0
 
 # Placement
+# Repair buffers no weaker than buf_2, as in the lane (see its settings): a
+# buf_1 level's delay follows its load, which the kit's own views read higher
+set place(repair_dont_use) {sg13g2_buf_1}
 set place(density) 0.60
 set place(timing_driven) 1
 # Until the chains are stitched the lanes' timing views give scan_out no arc,
