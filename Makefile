@@ -248,13 +248,16 @@ $(TOP)/reports/final.png: $(TOP)/final.def $(LANE)/fec_lane.lef $(TOP)/stamps/pi
 # a failure, so that one pass shows every miss, and the target fails at the end.
 # The recipe calls make, so even `make -n signoff` runs it: never dry-run it.
 SIGNOFF_RUN_JOBS ?= 4
+# Further flags for both sign-off runs: --record renews runs/signoff.csv from
+# this run, --release applies the release bars
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-fourstate-netlists check-tm2-spacing check-clock-slew scan-shift check-flat check-flat-platform \
     check-floorplan-routed check-ring-feeds
 
 signoff: $(LANE)/final.gds $(LANE)/reports/final.png $(LANE_VIEWS) $(TOP)/final.gds $(TOP)/reports/final.png
 	@status=0; \
-	signoff run signoff/fec_lane.toml -j $(SIGNOFF_RUN_JOBS) --out build/signoff/fec_lane || status=1; \
-	signoff run signoff/fec_top.toml -j $(SIGNOFF_RUN_JOBS) --out build/signoff/fec_top || status=1; \
+	signoff run signoff/fec_lane.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fec_lane || status=1; \
+	signoff run signoff/fec_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fec_top || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check FOURSTATE_LANE_NETLIST=$(LANE)/final.v \
 	        FOURSTATE_TOP_NETLIST=$(TOP)/final.v \
