@@ -174,7 +174,13 @@ set port_buffers 0
 if {[info exists cts(port_buffer)]} {
     set core [$block getCoreArea]
     set inset 10000
-    foreach port [get_ports -quiet [get_property [all_clocks] sources]] {
+    set ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend ports {*}[get_ports -quiet [get_full_name $source]]
+        }
+    }
+    foreach port [lsort -unique $ports] {
         set bterm [sta::sta_to_db_port $port]
         if {[$bterm getIoType] ne "INPUT"} {
             continue
@@ -184,7 +190,7 @@ if {[info exists cts(port_buffer)]} {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
         set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
-        set net [get_nets -of_objects $port]
+        set net [get_nets [[$bterm getNet] getName]]
         insert_buffer -buffer_cell $cts(port_buffer) -net $net \
             -load_pins [get_pins -of_objects $net -filter "direction == input"] \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
