@@ -309,3 +309,4 @@ clean-top:
 -include mk/owncheck.mk
 -include mk/scan.mk
 -include mk/flat.mk
+-include mk/handoff.mk
