@@ -27,6 +27,7 @@ STITCH := flow/scan_stitch.tcl
 
 .PHONY: kit lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final lane-gds lane-abstract \
         lane-eco top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds signoff check-kit \
+        signoff-lane signoff-top signoff-layout-checks signoff-parasitic-checks \
         ring-feeds check-ring-feeds \
         clean-lane clean-top FORCE
 
@@ -244,25 +245,55 @@ $(TOP)/reports/final.png: $(TOP)/final.def $(LANE)/fec_lane.lef $(TOP)/stamps/pi
 	$(call picture,$(TOP),$(abspath $(LANE)/fec_lane.lef),1600,final,final)
 
 # Sign-off
-# Every level is built to GDS first. Each run and each own check goes on after
-# a failure, so that one pass shows every miss, and the target fails at the end.
-# The recipe calls make, so even `make -n signoff` runs it: never dry-run it.
+# Each run and each own check goes on after a failure, so that one pass shows
+# every miss, and the target fails at the end. With -j2 the lane's sign-off
+# runs beside the top's build, and the own checks that read no sign-off
+# parasitics beside the top's sign-off. Each part leaves its exit status in
+# build/signoff/status. The recipes call make, so even `make -n signoff` runs
+# them: never dry-run it.
 SIGNOFF_RUN_JOBS ?= 4
 # Further flags for both sign-off runs: --record renews runs/signoff.csv from
 # this run, --release applies the release bars
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := check-fourstate-netlists check-tm2-spacing check-clock-slew scan-shift check-flat check-flat-platform \
-    check-floorplan-routed check-ring-feeds
+SIGNOFF_STATUS := build/signoff/status
+SIGNOFF_LAYOUT_CHECKS := check-fourstate-netlists check-tm2-spacing scan-shift check-floorplan-routed check-ring-feeds
+SIGNOFF_PARASITIC_CHECKS := check-clock-slew check-flat check-flat-platform
+SIGNOFF_PARTS := fec_lane fec_top layout_checks parasitic_checks
+SIGNOFF_NETLISTS := FOURSTATE_LANE_NETLIST=$(LANE)/final.v FOURSTATE_TOP_NETLIST=$(TOP)/final.v \
+    SCAN_LANE_DB=$(LANE)/final.odb SCAN_LANE_NETLIST=$(LANE)/final.v \
+    SCAN_TOP_DB=$(TOP)/final.odb SCAN_TOP_NETLIST=$(TOP)/final.v
 
-signoff: $(LANE)/final.gds $(LANE)/reports/final.png $(LANE_VIEWS) $(TOP)/final.gds $(TOP)/reports/final.png
-	@status=0; \
+# $(1) part, $(2) checks
+define signoff_checks
+	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$(1); status=0; \
+	for check in $(2); do \
+	    $(MAKE) --no-print-directory $$check $(SIGNOFF_NETLISTS) || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	echo $$status > $(SIGNOFF_STATUS)/$(1)
+endef
+
+signoff-lane: $(LANE)/final.gds $(LANE)/reports/final.png $(LANE_VIEWS)
+	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/fec_lane; status=0; \
 	signoff run signoff/fec_lane.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fec_lane || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/fec_lane
+
+signoff-top: $(TOP)/final.gds $(TOP)/reports/final.png signoff-lane
+	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/fec_top; status=0; \
 	signoff run signoff/fec_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fec_top || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check FOURSTATE_LANE_NETLIST=$(LANE)/final.v \
-	        FOURSTATE_TOP_NETLIST=$(TOP)/final.v \
-	        SCAN_LANE_DB=$(LANE)/final.odb SCAN_LANE_NETLIST=$(LANE)/final.v \
-	        SCAN_TOP_DB=$(TOP)/final.odb SCAN_TOP_NETLIST=$(TOP)/final.v || { echo "FAIL $$check"; status=1; }; \
+	echo $$status > $(SIGNOFF_STATUS)/fec_top
+
+signoff-layout-checks: $(LANE)/final.gds $(TOP)/final.gds
+	$(call signoff_checks,layout_checks,$(SIGNOFF_LAYOUT_CHECKS))
+
+signoff-parasitic-checks: signoff-top
+	$(call signoff_checks,parasitic_checks,$(SIGNOFF_PARASITIC_CHECKS))
+
+signoff: signoff-lane signoff-top signoff-layout-checks signoff-parasitic-checks
+	@status=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	    result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); \
+	    echo "sign-off part $$part: $$(test "$$result" = 0 && echo pass || echo "FAIL ($$result)")"; \
+	    test "$$result" = 0 || status=1; \
 	done; \
 	exit $$status
 
