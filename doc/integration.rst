@@ -10,24 +10,52 @@ chip sees none of their pins.
 Views
 -----
 
-Every view is built by make from a clean checkout and the installed tools.
+``make handoff`` builds every view into ``build/handoff`` from the final
+databases of both levels and the installed tools, and checks each one.
 
 =========  ====================================================================
 View       Contents
 =========  ====================================================================
-GDS        the complete layout of ``fec_top``, lanes and SRAMs included
-LEF        the abstract, with the outline, the pins and an obstruction on every
-           layer from Metal1 to TopMetal2
-Liberty    one file for each corner: slow (1.08 V, 125 °C), typical (1.20 V,
-           25 °C) and fast (1.32 V, −40 °C)
-Netlist    Verilog, with ``fec_lane`` as four instances (``u_lane0`` to
-           ``u_lane3``) and the lane netlist beside it
-SPEF       one for each corner, with maximum RC at slow and minimum RC at fast
-SDC        the functional mode and the scan shift mode
+GDS        ``fec_top.gds``, the complete layout, with the four lanes and all
+           eight SRAMs merged in
+LEF        ``fec_top.lef``, the abstract: the outline, the 137 signal pins on
+           their edges and layers, VDD and VSS as the four sides of the ring,
+           Metal1 to Metal5 blocked over the whole die, and TopMetal1 and
+           TopMetal2 blocked inside the ring and over the block's own straps
+           and vias outside it
+Liberty    ``fec_top_MODE_CORNER.lib``, one library for each mode (func,
+           shift) and corner: slow (1.08 V, 125 °C), typical (1.20 V, 25 °C)
+           and fast (1.32 V, −40 °C)
+Netlist    ``fec_top.v``, with ``fec_lane`` as four instances (``u_lane0`` to
+           ``u_lane3``), and ``fec_lane.v``, both as signed off, scan chains
+           included
+SPEF       ``fec_top_CORNER.spef`` and ``fec_lane_CORNER.spef``, one
+           extraction at nominal with the capacitance scaled to the corner
+           (1.12 at slow, 1.00 at typical, 0.88 at fast), as sign-off extracts
+SDC        ``fec_top.func.sdc`` and ``fec_top.shift.sdc``, the chip's copies
 =========  ====================================================================
 
 The kit gives the SRAMs' fast view at −55 °C and the cells' at −40 °C. The fast
 corner of the block pairs the two as they are.
+
+The Liberty models are written from the routed top with its extracted
+parasitics, one corner a session. A model carries no mode condition, and the
+modes differ in their arcs (in shift both resets reach registers of both
+clocks, and ``rst_n`` reaches ``dmd_ready``), so each mode has its own
+library. OpenSTA's model generator leaves the SDC's 5% OCV out of every arc
+and keeps only the latest path of each clock-to-output arc. The models are
+therefore optimistic at the boundary, most for hold at ``dmd_ready`` and for
+the reset inputs (the comparison is in the release run's record). The chip
+must time hold at the block's pins and the resets on the hand-off netlist
+with its SPEF, and may use the models for setup planning.
+
+The chip's SDC copies hold the block's clocks, port budgets and exceptions,
+each exception with its reason. The block's own SDC counts its port budgets
+from a register near the mean clock arrival at its registers. A macro has no
+such pin, so the copies count every port delay from the clock at the
+``fec_top`` pin, with the arrival of that register added to an input's budget
+and subtracted from an output's (late arrival at slow for ``-max``, early at
+fast for ``-min``).
 
 Outline and pins
 ----------------

@@ -1,18 +1,18 @@
 name,figure,value
 fec_lane,bench_latency_cycles,478
-fec_lane,cell_area_um2,769799
+fec_lane,cell_area_um2,778338
 fec_lane,core_area_um2,1.37532e+06
 fec_lane,die_area_um2,1.3964e+06
-fec_lane,excepted_endpoints,8298
+fec_lane,excepted_endpoints,8370
 fec_lane,exceptions,6
-fec_lane,hold_slack_ns,0.063367
+fec_lane,hold_slack_ns,0.090884
 fec_lane,max_delays_ns,9.76562
 fec_lane,period_ns,9.76562
-fec_lane,power_mw,19.5806
-fec_lane,setup_slack_ns,0.215347
-fec_lane,synth_cells,88421
-fec_lane,timed_endpoints,25202
-fec_lane,wire_length_um,2.38336e+06
+fec_lane,power_mw,20.5259
+fec_lane,setup_slack_ns,0.399407
+fec_lane,synth_cells,88935
+fec_lane,timed_endpoints,25203
+fec_lane,wire_length_um,2.35259e+06
 fec_top,bench_bytes_per_cycle,2
 fec_top,bench_bytes_per_cycle_depth1,1
 fec_top,bench_bytes_per_cycle_depth1_trials,1
@@ -20,16 +20,16 @@ fec_top,bench_bytes_per_cycle_depth5,1.998
 fec_top,bench_bytes_per_cycle_depth5_trials,1.73
 fec_top,bench_bytes_per_cycle_shortlong,1.491
 fec_top,bench_bytes_per_cycle_shortlong_trials,1.295
-fec_top,cell_area_um2,430784
+fec_top,cell_area_um2,445011
 fec_top,core_area_um2,8.24677e+06
 fec_top,die_area_um2,8.56512e+06
-fec_top,excepted_endpoints,4614
+fec_top,excepted_endpoints,4786
 fec_top,exceptions,16
-fec_top,hold_slack_ns,0.055836
+fec_top,hold_slack_ns,0.084395
 fec_top,max_delays_ns,9.76562
 fec_top,period_ns,9.76562
-fec_top,power_mw,105.639
-fec_top,setup_slack_ns,0.450845
-fec_top,synth_cells,15707
-fec_top,timed_endpoints,18268
-fec_top,wire_length_um,1.93194e+06
+fec_top,power_mw,109.208
+fec_top,setup_slack_ns,0.326778
+fec_top,synth_cells,15728
+fec_top,timed_endpoints,18270
+fec_top,wire_length_um,2.04313e+06
