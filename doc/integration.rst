@@ -126,10 +126,88 @@ Clocks
 
 The block is signed off at the slow corner for setup and at both slow and fast
 for hold, with 5% OCV and setup uncertainties of 0.3 ns on ``clk`` and 1.5 ns
-on ``ring_clk`` (50 ps for hold). The Liberty view gives the insertion delay
-from each clock pin to the block's registers. The chip's tree should balance
-the ``clk`` pin against the demodulator's and the MAC's registers by that
-delay, because the port budgets below count from the block's registers.
+on ``ring_clk`` (50 ps for hold).
+
+The insertion delay below runs from the clock pin of ``fec_top`` to the
+registers, flat through the lanes, on run r12's routed layout and sign-off's
+extraction (``scripts/integration_figures.py``). The port registers are the
+first register behind each input and the last ahead of each output. Each
+register's figure is the middle of its early and late arrival with 5% OCV.
+The two modes give the same figures.
+
+.. list-table:: Clock insertion delay, run r12 (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Count
+     - Min
+     - Mean
+     - Max
+     - Skew
+   * - ``clk``
+     - slow
+     - port registers
+     - 190
+     - 3.154
+     - 3.334
+     - 3.548
+     - 0.393
+   * - ``clk``
+     - slow
+     - all, lanes included
+     - 19,792
+     - 2.971
+     - 3.371
+     - 3.833
+     - 0.863
+   * - ``clk``
+     - typical
+     - port registers
+     - 190
+     - 2.006
+     - 2.120
+     - 2.264
+     - 0.259
+   * - ``clk``
+     - fast
+     - port registers
+     - 190
+     - 1.388
+     - 1.468
+     - 1.573
+     - 0.185
+   * - ``clk``
+     - fast
+     - all, lanes included
+     - 19,792
+     - 1.310
+     - 1.493
+     - 1.676
+     - 0.366
+   * - ``ring_clk``
+     - slow
+     - all registers
+     - 73
+     - 0.586
+     - 0.590
+     - 0.595
+     - 0.009
+   * - ``ring_clk``
+     - fast
+     - all registers
+     - 73
+     - 0.238
+     - 0.242
+     - 0.247
+     - 0.009
+
+The port budgets count from a register near the mean arrival at the top's own
+registers, 3.469 ns at slow, 2.206 ns at typical and 1.522 ns at fast on
+``clk``, and 0.590, 0.369 and 0.242 ns on ``ring_clk``. The chip's tree
+should balance the ``clk`` pin against the demodulator's and the MAC's
+registers by that delay.
 
 Resets
 ------
@@ -193,6 +271,82 @@ At 102.4 MHz this leaves the demodulator 4.4 ns after the clock edge to drive
 its beat to the block's pins, and gives the MAC 4.9 ns from the block's pins to
 its own registers.
 
+The block meets every budget. Its own timing at the pins, flat through the
+lanes on run r12, counts from the clock edge at the ``clk`` or ``ring_clk``
+pin and leaves the clock uncertainty out. A negative setup time means that
+data may arrive after the clock edge at the pin.
+
+.. list-table:: Input timing at the pins, run r12 (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Corner
+     - Setup slack
+     - Hold slack
+     - Setup time
+     - Hold time
+   * - ``dmd_valid``, ``dmd_data``, ``mac_ready``
+     - slow
+     - 0.995
+     - 0.391
+     - 0.429
+     - 3.054
+   * - ``dmd_valid``, ``dmd_data``, ``mac_ready``
+     - fast
+     - 3.522
+     - 0.242
+     - −0.055
+     - 1.354
+   * - ``ring_si``, ``ring_shift``, ``ring_update``
+     - slow
+     - 25.621
+     - 0.842
+     - 2.260
+     - −0.132
+   * - ``ring_si``, ``ring_shift``, ``ring_update``
+     - fast
+     - 27.396
+     - 0.412
+     - 0.849
+     - −0.032
+
+.. list-table:: Output timing at the pins, run r12 (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Corner
+     - Setup slack
+     - Hold slack
+     - Clock-to-output, max
+     - Clock-to-output, min
+   * - ``dmd_ready``, ``mac_valid``, ``mac_data``, ``mac_status``
+     - slow
+     - 2.886
+     - 0.362
+     - 5.322
+     - 3.707
+   * - ``dmd_ready``, ``mac_valid``, ``mac_data``, ``mac_status``
+     - fast
+     - 3.986
+     - 0.117
+     - 2.177
+     - 1.612
+   * - ``ring_so``
+     - slow
+     - 27.800
+     - 0.563
+     - 1.319
+     - 1.173
+   * - ``ring_so``
+     - fast
+     - 28.223
+     - 0.194
+     - 0.531
+     - 0.474
+
+In shift mode the scan pins keep at least 27.4 ns of setup slack and 0.24 ns
+of hold slack at either clock.
+
 Power
 -----
 
@@ -205,19 +359,54 @@ chip cannot feed the block from above.
 
 Sign-off measures the block's static drop with the ring fed at exactly that
 spacing, and the budget is 1.5% from the ring to the lane pins and 1.5% inside
-a lane (:doc:`floorplan`, Power grid). On the workload of run r10 (108 mW)
-the worst path from the ring to a cell drops 7.4 mV (0.62%). The drop of the
-chip's grid up to the ring is the chip's own. A chip strap on TopMetal2 wider
-than 5 µm that runs beside the ring for more than 50 µm must keep 5 µm from
-it (rule TM2.bR of the kit).
+a lane (:doc:`floorplan`, Power grid). The drop of the chip's grid up to the
+ring is the chip's own. A chip strap on TopMetal2 wider than 5 µm that runs
+beside the ring for more than 50 µm must keep 5 µm from it (rule TM2.bR of the
+kit).
+
+.. list-table:: Supply at the typical corner, run r12
+   :header-rows: 1
+
+   * - Level
+     - Workload
+     - Power
+     - Current
+     - VDD drop
+     - VSS drop
+   * - ``fec_lane``
+     - lane bench, latency run
+     - 20.53 mW
+     - 17.1 mA
+     - 0.75 mV (0.062%)
+     - 0.81 mV (0.067%)
+   * - ``fec_top``, lanes included
+     - top bench, workload run
+     - 109.2 mW
+     - 91.0 mA
+     - 6.70 mV (0.558%)
+     - 6.42 mV (0.535%)
+   * - Ring to a lane cell
+     - sum of both levels
+     -
+     -
+     - 7.45 mV (0.620%)
+     - 7.23 mV (0.602%)
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out, and the top counts each lane at the power of the lane's own run.
 
 Test
 ----
 
-There are nine scan chains. Chains 0 to 7 are clocked by ``clk`` and chain 8
-by ``ring_clk``. They shift at 20 MHz with ``scan_en`` and ``test_mode`` high.
-``test_mode`` bypasses the reset synchronizers, so the chip's test controller
-must hold ``rst_n`` and ``ring_rst_n`` high during shift.
+There are nine scan chains. Chains 0 to 7 are clocked by ``clk`` and hold
+2,471 to 2,473 flops each, since each passes through a lane's chain, and
+chain 8 is clocked by ``ring_clk`` and holds the 73 flops of the register
+ring and its reset synchronizer. A lockup latch (``sg13g2_dllrq_1``) sits
+where each top chain enters a lane. The chains shift at 20 MHz with
+``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the reset
+synchronizers, so the chip's test controller must hold ``rst_n`` and
+``ring_rst_n`` high during shift. Every chain was shifted through on run
+r12's final netlist (``make scan-shift``).
 
 The SRAMs' BIST ports are tied off inside the block and A_DLY is tied high, as
 the macros' datasheet asks. The chip cannot run the macros' own BIST through
@@ -237,3 +426,24 @@ The kit set-up leaves the withdrawn macro out of the memory list that the flow
 reads, so any netlist that still names it fails to link. The chip's own memory
 list, LVS and fill set-up must take the 1024x64 and 256x48 views of this
 release.
+
+Estimates and limits
+--------------------
+
+- Both SRAMs of this release have slow, typical and fast views, so no figure
+  rests on a typical-only view. Their fast view is at −55 °C (Views, above).
+- The top's workload power counts each lane at 20.53 mW, the power of the
+  lane's own latency run, because the lane's Liberty view carries no power.
+  The drop from the ring to a lane cell adds the worst points of the two
+  levels, which need not lie on one path, so it is an upper bound.
+- The top is timed with the lanes' Liberty views, which are written from the
+  lane's routed database with placement-estimated parasitics. The flat timing
+  check, with both levels' extracted parasitics, keeps +0.327 ns of setup
+  and +0.084 ns of hold on sign-off's views (run r12).
+- The Liberty models of ``fec_top`` carry no OCV and only the latest
+  clock-to-output path (Views, above). Against the routed top on run r12 the
+  models' setup and hold times on ``dmd_*`` and ``mac_ready`` are 0.17 to
+  0.30 ns smaller at slow, and the minimum clock-to-output of ``dmd_ready``
+  is 0.37 ns later at slow and 0.13 ns later at fast in the functional mode.
+- Bursts shorter than two bytes a cycle are decoded at the rates given in
+  :doc:`rates`, below the two bytes a cycle of the workload.
