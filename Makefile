@@ -253,7 +253,8 @@ $(TOP)/reports/final.png: $(TOP)/final.def $(LANE)/fec_lane.lef $(TOP)/stamps/pi
 # them: never dry-run it.
 SIGNOFF_RUN_JOBS ?= 4
 # Further flags for both sign-off runs: --record renews runs/signoff.csv from
-# this run, --release applies the release bars
+# this run, --release applies the release bars. Sign-off refuses the two
+# together, since a release compares its figures with the record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS := build/signoff/status
 SIGNOFF_LAYOUT_CHECKS := check-fourstate-netlists check-tm2-spacing scan-shift check-floorplan-routed check-ring-feeds
