@@ -20,4 +20,5 @@ margins of both levels, and the integration notes say what the chip needs.
    floorplan
    rates
    integration
+   release
    design_review

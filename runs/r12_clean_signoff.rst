@@ -1,5 +1,5 @@
 r12: power-up fix, lane clock port and repair buffers
-====================================================
+=====================================================
 
 This run closes the three rows that r11 left in ``signoff/pending``. It was
 built from a fresh clone of f726f07 with ``build/`` linked to an empty folder,

@@ -26,7 +26,9 @@ r10    top     GDS, sign-off pass    +0.198      0         +0.054  0         0  
 r11    lane    clean run, PASS       +0.215      0         +0.063  0         0      769,799
 r11    top     clean run, gatesim    +0.451      0         +0.056  0         0      430,784
 r12    lane    fresh clone, PASS     +0.399      0         +0.091  0         0      778,338
-r12    top     fresh clone, all pass +0.327      0         +0.084  0         0      445,011
+r12    top     all checks pass       +0.327      0         +0.084  0         0      445,011
+r13    lane    release, PASS         +0.399      0         +0.091  0         0      778,338
+r13    top     release, PASS         +0.327      0         +0.084  0         0      445,011
 =====  ======  ====================  ==========  ========  ======  ========  =====  ============
 
 From r03 on the figures are sign-off's, with extracted parasitics: setup at
@@ -42,11 +44,13 @@ flow aligned with sign-off, built from a fresh checkout, with the lane
 signed off and the top failing only its gate-level bench. r12 adds the
 power-up fix, the lane's clock port buffer and repair without ``buf_1``; every
 check of both levels and every own check passed, and the top's run failed only
-on a pending row that no longer covered a failure.
+on a pending row that no longer covered a failure. r13 is release 1.0, one
+``make signoff`` with the release bars from a fresh clone, both levels
+signed off, and its hand-off views.
 
 Records: :doc:`r01_first_placement`, :doc:`r02_lane_widened`,
 :doc:`r03_lane_signoff`, :doc:`r04_top_signoff`, :doc:`r05_top_eco_attempt`,
 :doc:`r06_top_calibrated`, :doc:`r07_top_timing_met`,
 :doc:`r08_top_memory_hold`, :doc:`r09_clean_signoff`,
 :doc:`r10_top_lane_clock_pins`, :doc:`r11_clean_signoff`,
-:doc:`r12_clean_signoff`.
+:doc:`r12_clean_signoff`, :doc:`r13_release`.
