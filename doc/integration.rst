@@ -68,7 +68,7 @@ floorplan check (``make check-floorplan-top``) holds the placed top to it.
 
 Every signal pin is a 0.24 × 1.00 µm rectangle that starts at the die edge and
 reaches 1 µm into the die. The positions below are pin centres, measured from
-the die's south-west corner on the routed top (run r10).
+the die's south-west corner on the routed top (run r13, release 1.0).
 
 The 111 pins on the north edge stand on Metal4 at a pitch of 1.44 µm, with
 their centres at y = 2,093.62 µm. They form one row from x = 1,966.08 to
@@ -129,13 +129,13 @@ for hold, with 5% OCV and setup uncertainties of 0.3 ns on ``clk`` and 1.5 ns
 on ``ring_clk`` (50 ps for hold).
 
 The insertion delay below runs from the clock pin of ``fec_top`` to the
-registers, flat through the lanes, on run r12's routed layout and sign-off's
+registers, flat through the lanes, on run r13's routed layout and sign-off's
 extraction (``scripts/integration_figures.py``). The port registers are the
 first register behind each input and the last ahead of each output. Each
 register's figure is the middle of its early and late arrival with 5% OCV.
 The two modes give the same figures.
 
-.. list-table:: Clock insertion delay, run r12 (ns)
+.. list-table:: Clock insertion delay, run r13 (ns)
    :header-rows: 1
 
    * - Clock
@@ -220,6 +220,17 @@ clocks must run while either reset is asserted. The lanes take the top's
 synchronized core reset and have no reset of their own at the chip level.
 While the core is in reset, ``dmd_ready`` is low and ``mac_valid`` is low.
 
+Register ring
+-------------
+
+The block is one node of the chip's register ring, on ``ring_clk``, with a
+32-bit segment between ``ring_si`` and ``ring_so``. The host shifts a command
+in with ``ring_shift``, pulses ``ring_update`` and may shift the response out
+8 ``ring_clk`` cycles later. Commands and responses, and how a ring write
+meets a burst in flight, are given in :doc:`interface` (Register ring). The
+node's commands cross into ``clk`` through two-flop synchronizers in both
+directions, so the two clocks need no phase relation.
+
 Port budgets
 ------------
 
@@ -272,11 +283,11 @@ its beat to the block's pins, and gives the MAC 4.9 ns from the block's pins to
 its own registers.
 
 The block meets every budget. Its own timing at the pins, flat through the
-lanes on run r12, counts from the clock edge at the ``clk`` or ``ring_clk``
+lanes on run r13, counts from the clock edge at the ``clk`` or ``ring_clk``
 pin and leaves the clock uncertainty out. A negative setup time means that
 data may arrive after the clock edge at the pin.
 
-.. list-table:: Input timing at the pins, run r12 (ns)
+.. list-table:: Input timing at the pins, run r13 (ns)
    :header-rows: 1
 
    * - Ports
@@ -310,7 +321,7 @@ data may arrive after the clock edge at the pin.
      - 0.849
      - −0.032
 
-.. list-table:: Output timing at the pins, run r12 (ns)
+.. list-table:: Output timing at the pins, run r13 (ns)
    :header-rows: 1
 
    * - Ports
@@ -364,7 +375,7 @@ ring is the chip's own. A chip strap on TopMetal2 wider than 5 µm that runs
 beside the ring for more than 50 µm must keep 5 µm from it (rule TM2.bR of the
 kit).
 
-.. list-table:: Supply at the typical corner, run r12
+.. list-table:: Supply at the typical corner, run r13
    :header-rows: 1
 
    * - Level
@@ -406,7 +417,7 @@ where each top chain enters a lane. The chains shift at 20 MHz with
 ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the reset
 synchronizers, so the chip's test controller must hold ``rst_n`` and
 ``ring_rst_n`` high during shift. Every chain was shifted through on run
-r12's final netlist (``make scan-shift``).
+r13's final netlist (``make scan-shift``).
 
 The SRAMs' BIST ports are tied off inside the block and A_DLY is tied high, as
 the macros' datasheet asks. The chip cannot run the macros' own BIST through
@@ -439,9 +450,9 @@ Estimates and limits
 - The top is timed with the lanes' Liberty views, which are written from the
   lane's routed database with placement-estimated parasitics. The flat timing
   check, with both levels' extracted parasitics, keeps +0.327 ns of setup
-  and +0.084 ns of hold on sign-off's views (run r12).
+  and +0.084 ns of hold on sign-off's views (run r13).
 - The Liberty models of ``fec_top`` carry no OCV and only the latest
-  clock-to-output path (Views, above). Against the routed top on run r12 the
+  clock-to-output path (Views, above). Against the routed top on run r13 the
   models' setup and hold times on ``dmd_*`` and ``mac_ready`` are 0.17 to
   0.30 ns smaller at slow, and the minimum clock-to-output of ``dmd_ready``
   is 0.37 ns later at slow and 0.13 ns later at fast in the functional mode.
