@@ -257,7 +257,7 @@ SIGNOFF_RUN_JOBS ?= 4
 # together, since a release compares its figures with the record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS := build/signoff/status
-SIGNOFF_LAYOUT_CHECKS := check-fourstate-netlists check-tm2-spacing scan-shift check-floorplan-routed check-ring-feeds
+SIGNOFF_LAYOUT_CHECKS := check-fourstate-netlists check-tm2-spacing scan-shift check-floorplan-routed check-ring-feeds check-antenna-strict
 SIGNOFF_PARASITIC_CHECKS := check-clock-slew check-flat check-flat-platform
 SIGNOFF_PARTS := fec_lane fec_top layout_checks parasitic_checks
 SIGNOFF_NETLISTS := FOURSTATE_LANE_NETLIST=$(LANE)/final.v FOURSTATE_TOP_NETLIST=$(TOP)/final.v \
@@ -341,4 +341,5 @@ clean-top:
 -include mk/owncheck.mk
 -include mk/scan.mk
 -include mk/flat.mk
+-include mk/antenna.mk
 -include mk/handoff.mk

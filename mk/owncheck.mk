@@ -160,4 +160,4 @@ check-clock-slew-cases: $(CLOCK_SAMPLE)/routed.odb
 	@echo "clock-slew check passes within the limit and fails over it and without one"
 
 # Every bad input of the three checks
-check-own-cases: check-fourstate-faults check-tm2-spacing-cases check-clock-slew-cases
+check-own-cases: check-fourstate-faults check-tm2-spacing-cases check-clock-slew-cases check-antenna-fault
