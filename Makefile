@@ -342,4 +342,5 @@ clean-top:
 -include mk/scan.mk
 -include mk/flat.mk
 -include mk/antenna.mk
+-include mk/density.mk
 -include mk/handoff.mk
