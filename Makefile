@@ -22,7 +22,10 @@ SDC_SHARED := constraints/fec_environment.sdc
 KIT := build/kit
 LANE := build/fec_lane
 TOP := build/fec_top
-LANE_VIEWS := $(LANE)/fec_lane.lef $(LANE)/fec_lane_slow.lib $(LANE)/fec_lane_typ.lib $(LANE)/fec_lane_fast.lib
+# The views' comparison with the routed lane is among them, so that nothing
+# reads a view that is optimistic
+LANE_VIEWS := $(LANE)/fec_lane.lef $(LANE)/fec_lane_slow.lib $(LANE)/fec_lane_typ.lib $(LANE)/fec_lane_fast.lib \
+    $(LANE)/views/compare.txt
 STITCH := flow/scan_stitch.tcl
 
 .PHONY: kit lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final lane-gds lane-abstract \
@@ -74,7 +77,11 @@ sources.fec_lane.route := flow/route.tcl flow/fec_lane.settings.tcl
 sources.fec_lane.eco := flow/eco.tcl flow/common.tcl flow/layer_rc.tcl flow/fec_lane.settings.tcl
 sources.fec_lane.final := flow/final.tcl flow/fec_lane.settings.tcl
 sources.fec_lane.stream := flow/stream.py
+sources.fec_lane.extract := flow/extract.tcl
 sources.fec_lane.abstract := flow/abstract.tcl
+sources.fec_lane.figures := scripts/port_figures.tcl $(LANE_SDC) constraints/fec_lane.shift.sdc $(SDC_SHARED)
+sources.fec_lane.correct := scripts/correct_model.py $(SDC_SHARED)
+sources.fec_lane.compare := scripts/compare_figures.py
 sources.fec_top.synth := $(RTL) $(RTL_HEADERS) flow/synth.tcl flow/fec_top.settings.tcl
 sources.fec_top.floorplan := flow/fec_top.floorplan.tcl flow/fec_top.pins.tcl flow/common.tcl flow/layer_rc.tcl flow/fec_top.settings.tcl $(TOP_SDC) $(SDC_SHARED)
 sources.fec_top.scan := flow/scan.tcl
@@ -187,19 +194,14 @@ $(LANE)/final.gds: $(LANE)/final.def $(LANE)/stamps/stream.sha256
 $(LANE)/reports/final.png: $(LANE)/final.def $(LANE)/stamps/picture.sha256
 	$(call picture,$(LANE),,600,final,final)
 
-# One corner a session; the slow session also writes the LEF
-$(LANE)/fec_lane.lef $(LANE)/fec_lane_slow.lib &: $(LANE)/final.odb $(LANE)/stamps/abstract.sha256
-	$(call openroad_stage,$(LANE),abstract_slow,$(LANE_SDC),FLOW_CORNER=slow,flow/abstract.tcl)
-
-$(LANE)/fec_lane_%.lib: $(LANE)/final.odb $(LANE)/stamps/abstract.sha256
-	$(call openroad_stage,$(LANE),abstract_$*,$(LANE_SDC),FLOW_CORNER=$*,flow/abstract.tcl)
+# Lane views: mk/views.mk
 
 # Top level
 $(TOP)/1_synth.v: $(TOP)/stamps/synth.sha256 $(KIT)/kit.tcl
 	$(call yosys_stage,$(TOP))
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/stamps/floorplan.sha256 $(KIT)/kit.tcl \
-        $(LANE)/fec_lane.lef $(LANE)/fec_lane_slow.lib
+        $(LANE)/fec_lane.lef $(LANE)/fec_lane_slow.lib $(LANE)/views/compare.txt
 	$(call openroad_stage,$(TOP),floorplan,$(TOP_SDC),,flow/fec_top.floorplan.tcl)
 
 $(TOP)/2_scan.odb: $(TOP)/2_floorplan.odb $(TOP)/stamps/scan.sha256
@@ -341,6 +343,7 @@ clean-top:
 -include mk/owncheck.mk
 -include mk/scan.mk
 -include mk/flat.mk
+-include mk/views.mk
 -include mk/antenna.mk
 -include mk/density.mk
 -include mk/handoff.mk

@@ -54,9 +54,10 @@ puts $channel $arrivals
 close $channel
 puts "reference arrivals: $arrivals"
 
-# Model
+# Raw model
 # write_timing_model sets the derates and port delays aside, so every arc is
 # nominal at this corner, and a clock-to-output arc holds the latest path only.
-# scripts/handoff_compare.tcl measures both against the routed top.
+# scripts/correct_model.py turns it into the late and the early library.
 report_checks -path_delay min_max -format end -group_path_count 1 -digits 3
-write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $handoff/${level}_${mode}_$corner.lib
+file mkdir $handoff/raw
+write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $handoff/raw/${level}_${mode}_$corner.lib

@@ -12,8 +12,9 @@ dict for {layer ohms} $cut_resistance {
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-set handoff $env(HANDOFF_DIR)
-set nominal $handoff/${level}_nominal.spef
+set folder $env(EXTRACT_DIR)
+file mkdir $folder
+set nominal $folder/${level}_nominal.spef
 write_spef $nominal
 
 # Corner copies
@@ -24,7 +25,7 @@ foreach {corner unit} {slow 1.12 typ 1 fast 0.88} {
     if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF" scaled]} {
         error "$nominal has no C_UNIT of 1 PF to scale"
     }
-    set channel [open $handoff/${level}_$corner.spef w]
+    set channel [open $folder/${level}_$corner.spef w]
     puts -nonewline $channel $scaled
     close $channel
 }
