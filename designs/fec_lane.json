@@ -52,7 +52,8 @@
       "+test=short",
       "+test=dr1",
       "+test=dr8",
-      "+test=reset"
+      "+test=reset",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

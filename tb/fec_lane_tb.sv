@@ -9,6 +9,17 @@ module fec_lane_tb;
     localparam int ERROR_LIMIT = 8;
     localparam int CASE_WORDS = 262;
 
+    // Workload of the top bench: bursts of 32 codewords (n = 255, T = 16, three trials) written at two
+    // bytes a cycle, so that one is complete every 4080 cycles, the first 438 cycles after reset, behind
+    // the resets and the ring write. Each burst gives every lane eight codewords, a row of four at a time.
+    localparam int BURSTS = 7;
+    localparam int BURST_ROWS = 8;
+    localparam int BURST_CYCLES = 4080;
+    localparam int SETUP_CYCLES = 438;
+    localparam int WORKLOAD_LENGTH = 255;
+    localparam int QUEUE_DEPTH = 4;
+    localparam int QUEUE_LATENCY = 3;
+
     // Codeword record shared by stimulus, cycle model and checks
     class Codeword;
         int n;
@@ -20,6 +31,8 @@ module fec_lane_tb;
         fec_word_t sent;
         bit has_sent;
         bit wait_idle;
+        int slot;
+        longint release_edge;
 
         fec_word_t expected;
         fec_result_t result;
@@ -44,6 +57,8 @@ module fec_lane_tb;
         function new();
             has_sent = 0;
             wait_idle = 0;
+            slot = -1;
+            release_edge = 0;
             case_outcome = -1;
             case_pass = -1;
             case_passes = -1;
@@ -79,6 +94,75 @@ module fec_lane_tb;
         int beat;
         longint entry_edge;
     } beat_entry;
+
+    // A lane beside the dut in the workload, timed by the same rules as the dut's model. Each lane is an
+    // object because this Verilator's push_back into an array of queues also fills the queues after it.
+    class BesideLane;
+        Codeword words [$];
+        int started;
+        int read;
+        int taken;
+
+        function new();
+            started = 0;
+            read = 0;
+            taken = 0;
+        endfunction
+
+        // One byte from the lane's dispatch queue, the first of a codeword only when ready
+        function void take(Codeword word, longint edge_number);
+            int index;
+            index = taken % word.n;
+            if (index == 0) begin
+                if (!ready())
+                    return;
+                word.first_edge = edge_number;
+                words.push_back(word);
+            end
+            if (index == word.n - 1)
+                word.last_edge = edge_number;
+            taken++;
+        endfunction
+
+        function bit ready();
+            int held;
+            if (started < words.size())
+                return 0;
+            held = 0;
+            for (int i = 0; i < words.size(); i++)
+                if (words[i].out_edge < 0)
+                    held++;
+            return held < 4;
+        endfunction
+
+        function void step(longint edge_number);
+            Codeword word;
+            bit free;
+            if (started < words.size()) begin
+                word = words[started];
+                free = word.last_edge >= 0 && edge_number >= word.last_edge + 3;
+                if (started >= 1)
+                    free &= words[started - 1].finish_edge <= edge_number;
+                if (started >= 2)
+                    free &= words[started - 2].out_edge >= 0;
+                if (free) begin
+                    word.start_edge = edge_number;
+                    word.finish_edge = edge_number + word.passes * word.pass_cycles();
+                    started++;
+                end
+            end
+            if (read < started) begin
+                word = words[read];
+                free = word.finish_edge <= edge_number;
+                if (read >= 1)
+                    free &= words[read - 1].out_edge >= 0;
+                if (free) begin
+                    word.readout_edge = edge_number;
+                    read++;
+                end
+            end
+        endfunction
+    endclass
 
     // Clock and ports
     real period_ns;
@@ -231,6 +315,17 @@ module fec_lane_tb;
     int reset_interval;
     longint next_reset;
     int reset_left;
+
+    // Collect order of the workload, and the three lanes beside the dut
+    Codeword slots [$];
+    int slot_lane [$];
+    BesideLane beside [3];
+    int turn;
+    longint turn_edge;
+    bit collect_turns;
+    int issued;
+    longint issue_edges [$];
+    int dut_taken;
 
     // Cycle model of the lane
     Codeword words [$];
@@ -410,6 +505,66 @@ module fec_lane_tb;
         if (draw < 94)
             return 7;
         return 5;
+    endfunction
+
+    // Workload codewords with the top bench's error profiles. Bytes meant to be erased get reliability
+    // 0 to 3 and all others 4 to 15, so that trial k is the first pass that can decode a trial-k word.
+    function automatic Codeword workload_word(int index);
+        Codeword word;
+        fec_word_t information;
+        int order [256];
+        int profile;
+        int rho;
+        int total;
+
+        word = new();
+        word.n = 255;
+        word.t = 16;
+        word.trials = 3;
+        word.has_sent = 1;
+        information = '0;
+        for (int j = 0; j < word.information(); j++)
+            information[8 * j +: 8] = 8'(next_random());
+        word.sent = Reference::encode(information, word.n, word.t);
+        word.received = word.sent;
+        for (int j = 0; j < word.n; j++)
+            set_reliability(word, j, pick(4, 15));
+        shuffle(word.n, order);
+
+        // clean, few, trials 1 to 3, failing, clean or trial 2, few or trial 3
+        profile = index % 8;
+        if (profile == 6)
+            profile = chance(50) ? 0 : 3;
+        else if (profile == 7)
+            profile = chance(50) ? 1 : 4;
+
+        case (profile)
+            1: begin
+                total = pick(1, word.t);
+                for (int i = 0; i < total; i++)
+                    corrupt(word, order[i]);
+            end
+            2, 3, 4: begin
+                rho = trial_erasures(word.t, profile - 1);
+                total = word.t + rho / 2;
+                for (int i = 0; i < total; i++) begin
+                    corrupt(word, order[i]);
+                    if (i < rho)
+                        set_reliability(word, order[i], pick(0, 3));
+                end
+            end
+            5: begin
+                for (int i = 0; i < 2 * word.t + 8; i++) begin
+                    corrupt(word, order[i]);
+                    set_reliability(word, order[i], pick(0, 15));
+                end
+            end
+            default: ;
+        endcase
+
+        word.label = $sformatf("workload codeword %0d profile %0d", index, profile);
+        Reference::decode(word);
+        return word;
     endfunction
 
     // Case files: n, T, trials, outcome, pass, passes run, then {reliability, byte} a byte
@@ -617,6 +772,8 @@ module fec_lane_tb;
             receiving = words.size() - 1;
             sending.first_edge = edge_number;
         end
+        if (sending.slot >= 0)
+            dut_taken++;
         if (byte_index % 4 == 3 || dsp_last)
             write_next = 1;
         if (dsp_last) begin
@@ -651,6 +808,12 @@ module fec_lane_tb;
         if (word.delivered == word.beats) begin
             word.out_edge = edge_number;
             next_out++;
+            if (word.slot >= 0) begin
+                if (turn != word.slot)
+                    flag($sformatf("word %s delivered while the collect waits for codeword %0d", word.label, turn));
+                turn++;
+                turn_edge = edge_number;
+            end
             finish_word(word);
             if (word.wait_idle && ready_percent == 100 && stall_percent == 0 && words.size() == next_out)
                 record_latency(word);
@@ -770,6 +933,65 @@ module fec_lane_tb;
             out_queue.push_back(pipeline.pop_front());
     endfunction
 
+    // Dispatch: the top reads byte j of four codewords at once, when every lane's queue has room,
+    // and the bytes reach the queues QUEUE_LATENCY cycles later
+    function automatic int arrived(longint edge_number);
+        int count;
+        count = issued;
+        while (count > 0 && issue_edges[count - 1] + QUEUE_LATENCY > edge_number)
+            count--;
+        return count;
+    endfunction
+
+    function automatic bit byte_arrived(Codeword word, int index, longint edge_number);
+        if (word.slot < 0)
+            return 1;
+        return arrived(edge_number) > (word.slot / 4) * WORKLOAD_LENGTH + index;
+    endfunction
+
+    function automatic void step_dispatch(longint edge_number);
+        int row;
+        int lane;
+        bit room;
+
+        for (lane = 0; lane < 3; lane++) begin
+            row = beside[lane].taken / WORKLOAD_LENGTH;
+            if (beside[lane].taken < arrived(edge_number))
+                for (int slot = 4 * row; slot < 4 * row + 4; slot++)
+                    if (slot_lane[slot] == lane + 1)
+                        beside[lane].take(slots[slot], edge_number);
+        end
+
+        row = issued / WORKLOAD_LENGTH;
+        room = issued - dut_taken < QUEUE_DEPTH;
+        for (lane = 0; lane < 3; lane++)
+            room &= issued - beside[lane].taken < QUEUE_DEPTH;
+        if (4 * row < slots.size() && room)
+            if (edge_number >= slots[4 * row].release_edge) begin
+                issue_edges.push_back(edge_number);
+                issued++;
+            end
+    endfunction
+
+    // Collect: a beat a cycle from the lane whose turn it is, from the cycle after the turn came
+    function automatic void step_beside(longint edge_number);
+        Codeword word;
+        if (turn < slots.size() && slot_lane[turn] > 0 && edge_number > turn_edge) begin
+            word = slots[turn];
+            if (word.readout_edge >= 0 && edge_number >= word.readout_edge + 3) begin
+                word.delivered++;
+                if (word.delivered == word.beats) begin
+                    word.out_edge = edge_number;
+                    turn++;
+                    turn_edge = edge_number;
+                end
+            end
+        end
+        step_dispatch(edge_number);
+        for (int lane = 0; lane < 3; lane++)
+            beside[lane].step(edge_number);
+    endfunction
+
     // Per-cycle comparison
     function automatic void check_cycle();
         string where;
@@ -810,7 +1032,7 @@ module fec_lane_tb;
                 sending_open = 0;
         end
         if (!sending_open && feed.size() > 0 && !in_reset && !next_assert)
-            if ((!feed[0].wait_idle || lane_idle()) && !chance(idle_percent)) begin
+            if ((!feed[0].wait_idle || lane_idle()) && byte_arrived(feed[0], 0, cycle + 2) && !chance(idle_percent)) begin
                 sending = feed.pop_front();
                 sending_open = 1;
                 byte_index = 0;
@@ -826,7 +1048,8 @@ module fec_lane_tb;
         next_trials = garbage ? 2'(next_random()) : 2'h0;
 
         // Once offered, a byte stays offered until it is taken
-        if (sending_open && ((dsp_valid && !dsp_fire) || !chance(gap_percent))) begin
+        if (sending_open && ((dsp_valid && !dsp_fire) || !chance(gap_percent))
+            && byte_arrived(sending, byte_index, cycle + 2)) begin
             next_valid = 1;
             next_byte = sending.received[8 * byte_index +: 8];
             next_reliability = sending.reliability[4 * byte_index +: 4];
@@ -839,7 +1062,9 @@ module fec_lane_tb;
             end
         end
 
-        if (stall_left > 0) begin
+        if (collect_turns) begin
+            next_ready = turn >= slots.size() || slot_lane[turn] == 0;
+        end else if (stall_left > 0) begin
             stall_left--;
             next_ready = 0;
         end else if (chance(stall_percent)) begin
@@ -860,6 +1085,13 @@ module fec_lane_tb;
         stall_percent = 0;
         stall_max = 1;
         reset_interval = 0;
+        collect_turns = 0;
+        turn = 0;
+        turn_edge = -1;
+        issued = 0;
+        dut_taken = 0;
+        for (int lane = 0; lane < 3; lane++)
+            beside[lane] = new();
 
         case (test_name)
             "latency": begin
@@ -867,6 +1099,27 @@ module fec_lane_tb;
                     feed.push_back(make_word(255, 16, 3, (i % 2 == 0) ? 6 : 4));
                 for (int i = 0; i < feed.size(); i++)
                     feed[i].wait_idle = 1;
+            end
+            // The dut takes each collect position for two rows of every burst, so that it meets every
+            // profile, and starts a burst in the first position once in four bursts
+            "workload": begin
+                collect_turns = 1;
+                for (int burst = 0; burst < BURSTS; burst++)
+                    for (int row = 0; row < BURST_ROWS; row++)
+                        for (int position = 0; position < 4; position++) begin
+                            Codeword word;
+                            int dut_position;
+                            dut_position = (row / 2 + burst) % 4;
+                            word = workload_word(4 * row + position);
+                            word.slot = slots.size();
+                            word.release_edge = SETUP_CYCLES + (burst + 1) * BURST_CYCLES;
+                            slots.push_back(word);
+                            slot_lane.push_back((position - dut_position + 4) % 4);
+                            if (position == dut_position) begin
+                                feed.push_back(word);
+                                generated_words++;
+                            end
+                        end
             end
             "random": begin
                 gap_percent = 15;
@@ -1085,6 +1338,8 @@ module fec_lane_tb;
 
             dsp_fire = dsp_valid && seen_ready && !in_reset;
             step_model(cycle + 1);
+            if (collect_turns)
+                step_beside(cycle + 1);
 
             // Reset sequencing
             next_release = 0;
@@ -1104,7 +1359,7 @@ module fec_lane_tb;
             if (next_release)
                 expect_ready = 0;
 
-            if (feed.size() == 0 && !sending_open && lane_idle() && !in_reset)
+            if (feed.size() == 0 && !sending_open && lane_idle() && !in_reset && turn >= slots.size())
                 idle_cycles++;
             else
                 idle_cycles = 0;
@@ -1136,6 +1391,12 @@ module fec_lane_tb;
             if (max_latency != 478)
                 flag($sformatf("worst idle-lane latency %0d, expected 478", max_latency));
             $display("FIGURE latency_cycles %0d", max_latency);
+        end
+        if (test_name == "workload") begin
+            if (turn != slots.size())
+                flag($sformatf("collect stopped at codeword %0d of %0d", turn, slots.size()));
+            if (corrected_words == 0 || failed_words == 0 || corrected_words + failed_words == checked_words)
+                flag("workload lacks a clean, a corrected or a failed codeword");
         end
         if (errors == 0)
             $display("BENCH PASS");
