@@ -2,7 +2,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 open_checkpoint 4_cts {slow fast}
 
-# Diodes at the lane pins
+# Diodes at the lane and memory pins
 # The lane's abstract carries no antenna values, so a net that crosses its
 # edge can break the rule in the merged GDS while check_antennas passes. A
 # diode is placed beside every lane input and beside every gate that a lane
@@ -12,9 +12,9 @@ if {$route(block_diodes)} {
     set diode_master [[ord::get_db] findMaster [lindex $route(antenna_cell) 0]]
     set diode_pin [lindex $route(antenna_cell) 1]
     set diodes 0
-    proc place_diode {net x y} {
+    proc place_diode {prefix net x y} {
         global block diode_master diode_pin diodes
-        set diode [odb::dbInst_create $block $diode_master lane_diode_$diodes]
+        set diode [odb::dbInst_create $block $diode_master ${prefix}_diode_$diodes]
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         [$diode findITerm $diode_pin] connect $net
@@ -30,18 +30,49 @@ if {$route(block_diodes)} {
             if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
                 set pin [$iterm getBBox]
                 # Just north of the lane's edge, where the legalizer finds the nearest row
-                place_diode $net [$pin xMin] [expr {[$lane_box yMax] + 1000}]
+                place_diode lane $net [$pin xMin] [expr {[$lane_box yMax] + 1000}]
             } else {
                 foreach load [$net getITerms] {
                     set inst [$load getInst]
                     if {[$load isInputSignal] && ![[$inst getMaster] isBlock]} {
-                        place_diode $net {*}[$inst getLocation]
+                        place_diode lane $net {*}[$inst getLocation]
                     }
                 }
             }
         }
     }
     puts "lane pin diodes: $diodes"
+
+    # The memories' LEF gives their input gates, but check_antennas allows a
+    # net with the driver's diffusion on it a far higher ratio on every layer,
+    # while the strict reading of the kit's deck counts that diffusion only
+    # from the layer where it joins the gate. In r14 an address net shared by
+    # two memories read 223 there. A diode is placed below every memory input
+    # that a cell drives, other than the clock and the tie-offs.
+    set lane_diodes $diodes
+    foreach memory [instances_of RM_IHPSG13_*] {
+        set memory_box [$memory getBBox]
+        foreach iterm [$memory getITerms] {
+            set net [$iterm getNet]
+            set mterm [$iterm getMTerm]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"
+                || [string match *CLK [$mterm getName]]} {
+                continue
+            }
+            set tied 0
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            if {$tied} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            place_diode memory $net [$pin xMin] [expr {[$memory_box yMin] - 1000}]
+        }
+    }
+    puts "memory pin diodes: [expr {$diodes - $lane_diodes}]"
     detailed_placement
     check_placement -verbose
     global_connect

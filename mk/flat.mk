@@ -94,3 +94,30 @@ check-flat-faults: flat-placed-views
 	    FLAT_LANE_SPEF=$(FLAT_FAULTS)/absent.spef); }
 	@grep -q "^FAIL missing: $(FLAT_FAULTS)/absent.spef does not exist" $(FLAT_FAULTS)/missing_spef.log
 	@echo "flat timing fails on the delay chain and on the missing SPEF"
+
+# Fill estimate
+# The chip's fill over the block adds capacitance that sign-off's extraction
+# has not seen. This times the block flat with every capacitance of sign-off's
+# SPEF scaled by FLAT_FILL_SCALE, for the integration notes.
+FLAT_FILL_SCALE ?= 1.10
+FLAT_FILL := $(FLAT)/fill
+FLAT_FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+.PHONY: flat-fill-estimate
+flat-fill-estimate:
+	@for level in lane top; do \
+	    mkdir -p $(FLAT_FILL)/$$level; \
+	    for corner in $(FLAT_FILL_CORNERS); do \
+	        source=build/signoff/fec_$$level/parasitics/$$corner.spef; \
+	        test -s $$source || { echo "FAIL missing: $$source"; exit 1; }; \
+	        awk -v scale=$(FLAT_FILL_SCALE) '!done && /^\*C_UNIT [0-9.]+ [FP]F$$/ { $$2 = $$2 * scale; done = 1 } { print } \
+	            END { exit !done }' $$source > $(FLAT_FILL)/$$level/$$corner.spef \
+	            || { echo "FAIL fill estimate: $$source has no C_UNIT to scale"; exit 1; }; \
+	    done; \
+	done
+	@failed=""; for session in func_slow func_fast; do \
+	    { $(call flat_session,$(FLAT_FILL),$$session,FLAT_CLOCKS=propagated \
+	        FLAT_LANE_SPEF=$(FLAT_FILL)/lane FLAT_TOP_SPEF=$(FLAT_FILL)/top $(FLAT_NO_FIGURES)); } || failed="$$failed $$session"; \
+	done; \
+	test -z "$$failed" || { echo "with every capacitance scaled by $(FLAT_FILL_SCALE), flat timing failed in$$failed"; exit 1; }; \
+	echo "with every capacitance scaled by $(FLAT_FILL_SCALE), flat timing passed at slow and fast"
