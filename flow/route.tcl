@@ -46,9 +46,12 @@ if {$route(block_diodes)} {
     # The memories' LEF gives their input gates, but check_antennas allows a
     # net with the driver's diffusion on it a far higher ratio on every layer,
     # while the strict reading of the kit's deck counts that diffusion only
-    # from the layer where it joins the gate. In r14 an address net shared by
-    # two memories read 223 there. A diode is placed below every memory input
-    # that a cell drives, other than the clock and the tie-offs.
+    # from the layer where it joins the gate. In the first rebuild for release
+    # 1.0.1 an address net shared by two memories read 223 there. A diode is
+    # placed below each memory input whose net spans 100 um or more: at the
+    # memories' 0.2 um2 gates the limit of 200 is 40 um2 of metal, which a
+    # Metal2 or Metal3 wire of 100 to 200 um reaches. Diodes below every
+    # memory input (244) stalled the detailed router.
     set lane_diodes $diodes
     foreach memory [instances_of RM_IHPSG13_*] {
         set memory_box [$memory getBBox]
@@ -59,13 +62,16 @@ if {$route(block_diodes)} {
                 || [string match *CLK [$mterm getName]]} {
                 continue
             }
-            set tied 0
-            foreach driver [$net getITerms] {
-                if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-                    set tied 1
-                }
+            set xs {}
+            set ys {}
+            foreach other [$net getITerms] {
+                lassign [$other getAvgXY] found x y
+                lappend xs $x
+                lappend ys $y
             }
-            if {$tied} {
+            set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {$span < 100000} {
                 continue
             }
             set pin [$iterm getBBox]
