@@ -97,8 +97,9 @@ check-flat-faults: flat-placed-views
 
 # Fill estimate
 # The chip's fill over the block adds capacitance that sign-off's extraction
-# has not seen. This times the block flat with every capacitance of sign-off's
-# SPEF scaled by FLAT_FILL_SCALE, for the integration notes.
+# has not seen. This times the block flat on sign-off's cell views with every
+# capacitance of sign-off's SPEF scaled by FLAT_FILL_SCALE, for the
+# integration notes.
 FLAT_FILL_SCALE ?= 1.10
 FLAT_FILL := $(FLAT)/fill
 FLAT_FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
@@ -116,7 +117,7 @@ flat-fill-estimate:
 	    done; \
 	done
 	@failed=""; for session in func_slow func_fast; do \
-	    { $(call flat_session,$(FLAT_FILL),$$session,FLAT_CLOCKS=propagated \
+	    { $(call flat_session,$(FLAT_FILL),$$session,FLAT_CLOCKS=propagated FLAT_LIBERTY=platform \
 	        FLAT_LANE_SPEF=$(FLAT_FILL)/lane FLAT_TOP_SPEF=$(FLAT_FILL)/top $(FLAT_NO_FIGURES)); } || failed="$$failed $$session"; \
 	done; \
 	test -z "$$failed" || { echo "with every capacitance scaled by $(FLAT_FILL_SCALE), flat timing failed in$$failed"; exit 1; }; \

@@ -100,9 +100,9 @@ $(HANDOFF)/figures/check_%.txt: $(HANDOFF)/fec_top_%_late.lib $(HANDOFF)/fec_top
 	    FIGURES_NETLIST=$(TOP)/final.v FIGURES_MODEL=$< FIGURES_MODEL_EARLY=$(HANDOFF)/fec_top_$*_early.lib)
 
 # Late and early libraries
-# dmd_ready's latest and earliest paths start at different registers, so no
-# single clock-to-output arc meets both, and the chip reads the pair as the
-# max and min views of the macro.
+# dmd_ready's latest and earliest arrivals lie further apart than the derates
+# on one clock-to-output arc can span (0.36 ns short on release 1.0's layout),
+# so the chip reads the pair as the max and min views of the macro.
 $(HANDOFF)/fec_top_%_late.lib: $(HANDOFF)/raw/fec_top_%.lib $(HANDOFF)/figures/routed_%.txt $(HANDOFF)/figures/raw_%.txt \
         scripts/correct_model.py $(SDC_SHARED) scripts/handoff_check.py
 	$(VIEW_PYTHON) scripts/correct_model.py --raw $< --sdc $(SDC_SHARED) --output $@ --library fec_top_$*_late \
