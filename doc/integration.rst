@@ -23,9 +23,9 @@ LEF        ``fec_top.lef``, the abstract: the outline, the 137 signal pins on
            Metal1 to Metal5 blocked over the whole die, and TopMetal1 and
            TopMetal2 blocked inside the ring and over the block's own straps
            and vias outside it
-Liberty    ``fec_top_MODE_CORNER.lib``, one library for each mode (func,
-           shift) and corner: slow (1.08 V, 125 °C), typical (1.20 V, 25 °C)
-           and fast (1.32 V, −40 °C)
+Liberty    ``fec_top_MODE_CORNER_late.lib`` and ``_early.lib``, a pair for
+           each mode (func, shift) and corner: slow (1.08 V, 125 °C),
+           typical (1.20 V, 25 °C) and fast (1.32 V, −40 °C)
 Netlist    ``fec_top.v``, with ``fec_lane`` as four instances (``u_lane0`` to
            ``u_lane3``), and ``fec_lane.v``, both as signed off, scan chains
            included
@@ -38,17 +38,6 @@ SDC        ``fec_top.func.sdc`` and ``fec_top.shift.sdc``, the chip's copies
 The kit gives the SRAMs' fast view at −55 °C and the cells' at −40 °C. The fast
 corner of the block pairs the two as they are.
 
-The Liberty models are written from the routed top with its extracted
-parasitics, one corner a session. A model carries no mode condition, and the
-modes differ in their arcs (in shift both resets reach registers of both
-clocks, and ``rst_n`` reaches ``dmd_ready``), so each mode has its own
-library. OpenSTA's model generator leaves the SDC's 5% OCV out of every arc
-and keeps only the latest path of each clock-to-output arc. The models are
-therefore optimistic at the boundary, most for hold at ``dmd_ready`` and for
-the reset inputs (the comparison is in the release run's record). The chip
-must time hold at the block's pins and the resets on the hand-off netlist
-with its SPEF, and may use the models for setup planning.
-
 The chip's SDC copies hold the block's clocks, port budgets and exceptions,
 each exception with its reason. The block's own SDC counts its port budgets
 from a register near the mean clock arrival at its registers. A macro has no
@@ -56,6 +45,83 @@ such pin, so the copies count every port delay from the clock at the
 ``fec_top`` pin, with the arrival of that register added to an input's budget
 and subtracted from an output's (late arrival at slow for ``-max``, early at
 fast for ``-min``).
+
+Timing models
+-------------
+
+Each Liberty library describes the block at its pins as the routed top gives
+it under its own constraints, with OCV and clock uncertainty. OpenSTA's model
+generator writes every arc at its nominal delay and keeps only the latest
+path of each clock-to-output arc, so its output is a raw model.
+``scripts/correct_model.py`` shifts each arc of the raw model by one offset,
+found by timing every pin of the routed top and of the raw model in the same
+way (``scripts/port_figures.tcl``), until the model's figures at the pins
+meet the routed top's. The modes differ in their arcs (in shift both resets
+reach registers of both clocks, and ``rst_n`` reaches ``dmd_ready``), so each
+mode has its own libraries.
+
+The chip reads the two libraries of a mode and corner as the max and min views
+of one macro (``read_liberty -max`` and ``-min`` in OpenSTA, or its timer's
+minimum library). The late library serves setup and gives each output its
+latest clock-to-output time, the early one serves hold and gives the
+earliest. They differ only in the output arcs. The latest and earliest
+arrivals at ``dmd_ready`` lie 0.76 ns apart at slow (rising), further than
+the derates on one arc can span, so one arc cannot carry both.
+
+OCV is counted once. The chip applies the block's 5% early and late derates to
+the model's delay arcs, as the copies of the SDC do, and the output arcs are
+written for exactly those derates. The setup and hold arcs already hold the
+block's own OCV, so the chip must not derate the macro's timing checks
+(``-cell_check``), and a chip that derates its cells otherwise keeps 0.95 and
+1.05 on the ``fec_top`` instance. The clock uncertainty is the chip's, applied
+at the pins as for any register.
+
+``rst_n`` and ``ring_rst_n`` each have a setup arc against their clock that
+holds the block's wire to its synchronizers, without clock latency. The copies
+of the SDC keep the block's ``set_max_delay -ignore_clock_latency`` of one
+core period (9.765625 ns) from these pins and no hold check, so the chip's
+wire to the pin and the block's wire behind it are timed against that period
+together.
+
+``make handoff-compare`` times every pin of both levels in every mode and
+corner, the top's pairs under the copies of the SDC and the lanes' views
+under the lane's own constraints, and fails where any figure is more than
+1 ps optimistic. ``make handoff`` runs it, and shows release 1.0's model,
+which the generator alone wrote, failing it by up to 3.10 ns at ``rst_n``
+against this release's routed top (run r15).
+
+.. list-table:: Views against the routed levels, run r15 (ps; no figure is optimistic by more than 0.2 ps)
+   :header-rows: 1
+
+   * - Views
+     - Mode
+     - Figures a corner
+     - Most pessimistic, slow / typical / fast
+   * - ``fec_lane`` views
+     - func
+     - 348
+     - 1,280 / 785 / 506 (``rst_n``), other pins 1.1
+   * - ``fec_lane`` views
+     - shift
+     - 346
+     - 1.1 / 1.1 / 1.1
+   * - ``fec_top`` pairs
+     - func
+     - 526
+     - 1.1 / 1.1 / 1.1
+   * - ``fec_top`` pairs
+     - shift
+     - 533
+     - 10.3 / 8.0 / 3.3 (``rst_n``), other pins 1.1
+
+The lanes' views, with which the top is built and signed off, are written the
+same way from the routed lane, one library a corner for both modes and both
+analyses, since sign-off reads one. The lane's ``rst_n`` is a synchronous
+input in the functional mode and a latency-free bound in shift, where the
+top's ``rst_n`` pin reaches it directly, so its arc carries the shift
+reading and is 1.28 ns pessimistic in the functional mode at slow.
+The top's path from ``u_core_reset`` to the lanes keeps 2.00 ns
+of setup slack with it.
 
 Outline and pins
 ----------------
@@ -68,7 +134,8 @@ floorplan check (``make check-floorplan-top``) holds the placed top to it.
 
 Every signal pin is a 0.24 × 1.00 µm rectangle that starts at the die edge and
 reaches 1 µm into the die. The positions below are pin centres, measured from
-the die's south-west corner on the routed top (run r13, release 1.0).
+the die's south-west corner on the routed top (run r14, the same as in
+release 1.0).
 
 The 111 pins on the north edge stand on Metal4 at a pitch of 1.44 µm, with
 their centres at y = 2,093.62 µm. They form one row from x = 1,966.08 to
@@ -129,13 +196,14 @@ for hold, with 5% OCV and setup uncertainties of 0.3 ns on ``clk`` and 1.5 ns
 on ``ring_clk`` (50 ps for hold).
 
 The insertion delay below runs from the clock pin of ``fec_top`` to the
-registers, flat through the lanes, on run r13's routed layout and sign-off's
+registers, flat through the lanes, on run r14's routed layout (the layout of
+release 1.0.1) and sign-off's
 extraction (``scripts/integration_figures.py``). The port registers are the
 first register behind each input and the last ahead of each output. Each
 register's figure is the middle of its early and late arrival with 5% OCV.
 The two modes give the same figures.
 
-.. list-table:: Clock insertion delay, run r13 (ns)
+.. list-table:: Clock insertion delay, run r14 (ns)
    :header-rows: 1
 
    * - Clock
@@ -150,62 +218,62 @@ The two modes give the same figures.
      - slow
      - port registers
      - 190
-     - 3.154
-     - 3.334
-     - 3.548
-     - 0.393
+     - 3.109
+     - 3.312
+     - 3.655
+     - 0.546
    * - ``clk``
      - slow
      - all, lanes included
      - 19,792
-     - 2.971
-     - 3.371
-     - 3.833
-     - 0.863
+     - 2.925
+     - 3.298
+     - 3.855
+     - 0.930
    * - ``clk``
      - typical
      - port registers
      - 190
-     - 2.006
-     - 2.120
-     - 2.264
-     - 0.259
+     - 1.986
+     - 2.110
+     - 2.336
+     - 0.350
    * - ``clk``
      - fast
      - port registers
      - 190
-     - 1.388
-     - 1.468
-     - 1.573
-     - 0.185
+     - 1.373
+     - 1.464
+     - 1.617
+     - 0.243
    * - ``clk``
      - fast
      - all, lanes included
      - 19,792
-     - 1.310
-     - 1.493
-     - 1.676
-     - 0.366
+     - 1.278
+     - 1.462
+     - 1.701
+     - 0.424
    * - ``ring_clk``
      - slow
      - all registers
      - 73
-     - 0.586
-     - 0.590
-     - 0.595
-     - 0.009
+     - 0.531
+     - 0.535
+     - 0.542
+     - 0.012
    * - ``ring_clk``
      - fast
      - all registers
      - 73
-     - 0.238
-     - 0.242
-     - 0.247
-     - 0.009
+     - 0.219
+     - 0.223
+     - 0.229
+     - 0.011
 
 The port budgets count from a register near the mean arrival at the top's own
-registers, 3.469 ns at slow, 2.206 ns at typical and 1.522 ns at fast on
-``clk``, and 0.590, 0.369 and 0.242 ns on ``ring_clk``. The chip's tree
+registers, 3.430 ns at slow, 2.186 ns at typical and 1.511 ns at fast on
+``clk``, and 0.535, 0.337 and 0.223 ns on ``ring_clk`` (run r14). The chip's tree
 should balance the ``clk`` pin against the demodulator's and the MAC's
 registers by that delay.
 
@@ -283,11 +351,11 @@ its beat to the block's pins, and gives the MAC 4.9 ns from the block's pins to
 its own registers.
 
 The block meets every budget. Its own timing at the pins, flat through the
-lanes on run r13, counts from the clock edge at the ``clk`` or ``ring_clk``
+lanes on run r14, counts from the clock edge at the ``clk`` or ``ring_clk``
 pin and leaves the clock uncertainty out. A negative setup time means that
 data may arrive after the clock edge at the pin.
 
-.. list-table:: Input timing at the pins, run r13 (ns)
+.. list-table:: Input timing at the pins, run r14 (ns)
    :header-rows: 1
 
    * - Ports
@@ -298,30 +366,30 @@ data may arrive after the clock edge at the pin.
      - Hold time
    * - ``dmd_valid``, ``dmd_data``, ``mac_ready``
      - slow
-     - 0.995
-     - 0.391
-     - 0.429
-     - 3.054
+     - 0.819
+     - 0.413
+     - 0.646
+     - 2.995
    * - ``dmd_valid``, ``dmd_data``, ``mac_ready``
      - fast
-     - 3.522
-     - 0.242
-     - −0.055
-     - 1.354
+     - 3.495
+     - 0.245
+     - −0.016
+     - 1.341
    * - ``ring_si``, ``ring_shift``, ``ring_update``
      - slow
-     - 25.621
-     - 0.842
-     - 2.260
-     - −0.132
+     - 25.016
+     - 0.846
+     - 2.922
+     - −0.188
    * - ``ring_si``, ``ring_shift``, ``ring_update``
      - fast
-     - 27.396
-     - 0.412
-     - 0.849
-     - −0.032
+     - 27.141
+     - 0.418
+     - 1.125
+     - −0.057
 
-.. list-table:: Output timing at the pins, run r13 (ns)
+.. list-table:: Output timing at the pins, run r14 (ns)
    :header-rows: 1
 
    * - Ports
@@ -332,30 +400,30 @@ data may arrive after the clock edge at the pin.
      - Clock-to-output, min
    * - ``dmd_ready``, ``mac_valid``, ``mac_data``, ``mac_status``
      - slow
-     - 2.886
-     - 0.362
-     - 5.322
-     - 3.707
+     - 2.892
+     - 0.746
+     - 5.275
+     - 4.054
    * - ``dmd_ready``, ``mac_valid``, ``mac_data``, ``mac_status``
      - fast
-     - 3.986
-     - 0.117
-     - 2.177
-     - 1.612
+     - 3.973
+     - 0.239
+     - 2.179
+     - 1.725
    * - ``ring_so``
      - slow
-     - 27.800
-     - 0.563
-     - 1.319
-     - 1.173
+     - 27.781
+     - 0.578
+     - 1.281
+     - 1.136
    * - ``ring_so``
      - fast
-     - 28.223
-     - 0.194
-     - 0.531
-     - 0.474
+     - 28.214
+     - 0.201
+     - 0.520
+     - 0.462
 
-In shift mode the scan pins keep at least 27.4 ns of setup slack and 0.24 ns
+In shift mode the scan pins keep at least 26.5 ns of setup slack and 0.21 ns
 of hold slack at either clock.
 
 Power
@@ -375,7 +443,7 @@ ring is the chip's own. A chip strap on TopMetal2 wider than 5 µm that runs
 beside the ring for more than 50 µm must keep 5 µm from it (rule TM2.bR of the
 kit).
 
-.. list-table:: Supply at the typical corner, run r13
+.. list-table:: Supply at the typical corner, run r14
    :header-rows: 1
 
    * - Level
@@ -385,26 +453,89 @@ kit).
      - VDD drop
      - VSS drop
    * - ``fec_lane``
-     - lane bench, latency run
-     - 20.53 mW
-     - 17.1 mA
-     - 0.75 mV (0.062%)
-     - 0.81 mV (0.067%)
+     - lane bench, workload run
+     - 18.99 mW
+     - 15.8 mA
+     - 0.76 mV (0.063%)
+     - 0.80 mV (0.067%)
    * - ``fec_top``, lanes included
      - top bench, workload run
-     - 109.2 mW
-     - 91.0 mA
-     - 6.70 mV (0.558%)
-     - 6.42 mV (0.535%)
+     - 103.0 mW
+     - 85.9 mA
+     - 6.20 mV (0.517%)
+     - 5.94 mV (0.495%)
    * - Ring to a lane cell
      - sum of both levels
      -
      -
-     - 7.45 mV (0.620%)
-     - 7.23 mV (0.602%)
+     - 6.96 mV (0.580%)
+     - 6.74 mV (0.562%)
 
-The activity comes from a simulation without cell delays, so glitch power is
-left out, and the top counts each lane at the power of the lane's own run.
+The lane's workload run gives the lane the traffic that each lane receives in
+the top's workload: bursts of 32 codewords (n 255, T 16, three trials) every
+4,080 cycles, the top bench's error profiles, and the dispatch and collect
+handshakes of three lanes beside it. Measured at the ports, a lane of the top
+takes 2.103 codewords per 1,000 cycles with 18.5 errors a codeword, the lane
+run 2.109 with 18.3 (``scripts/lane_traffic``). The top counts each of its
+four lanes at that run's power. Activity comes from simulations without cell
+delays, so glitch power is left out, and the figures are estimates.
+
+Metal density
+-------------
+
+The block is delivered without metal fill, and the chip's fill covers it. The
+kit's density rules are judged over the whole die and in 800 µm windows, most
+of which cross the block's edge, and the kit's filler fills only inside the
+seal ring that the chip draws. Fill added in the block's own flow would not
+show in its timing either, since the extraction here leaves fill shapes out:
+on release 1.0's top, OpenROAD's ``density_fill`` added 264,595 shapes and the
+extracted SPEF came out unchanged.
+
+.. list-table:: Density of the delivered GDS, run r14 (``make density-report``)
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit's global range
+   * - Activ
+     - 32.55%
+     - 35 to 55%
+   * - GatPoly
+     - 20.84%
+     - 15% at least
+   * - Metal1
+     - 26.71%
+     - 35 to 60%
+   * - Metal2
+     - 13.82%
+     - 35 to 60%
+   * - Metal3
+     - 15.90%
+     - 35 to 60%
+   * - Metal4
+     - 15.37%
+     - 35 to 60%
+   * - Metal5
+     - 6.99%
+     - 35 to 60%
+   * - TopMetal1
+     - 7.80%
+     - 25 to 70%
+   * - TopMetal2
+     - 11.68%
+     - 25 to 70%
+
+Every metal is below the kit's global minimum, and Activ too. The chip must
+fill Activ and Metal1 to TopMetal2 inside the block's outline with the kit's
+filler until the global rules and the 800 µm windows of Metal1 to Metal5
+(M1Fil.h to M5Fil.h, with 201 markers on this GDS) are met,
+and must time the block with its fill extracted, from the hand-off netlists
+and its own extraction of the filled layout. Fill adds capacitance that the
+block's sign-off has not counted. With every capacitance of sign-off's
+extraction 2% higher the block still meets setup flat
+(``make flat-fill-estimate``, +0.085 ns), and with 5% it misses
+by 0.034 ns at the collect queue's level counter, on sign-off's cell views.
+How much the kit's fill adds is not measured here.
 
 Test
 ----
@@ -443,18 +574,23 @@ Estimates and limits
 
 - Both SRAMs of this release have slow, typical and fast views, so no figure
   rests on a typical-only view. Their fast view is at −55 °C (Views, above).
-- The top's workload power counts each lane at 20.53 mW, the power of the
-  lane's own latency run, because the lane's Liberty view carries no power.
-  The drop from the ring to a lane cell adds the worst points of the two
-  levels, which need not lie on one path, so it is an upper bound.
-- The top is timed with the lanes' Liberty views, which are written from the
-  lane's routed database with placement-estimated parasitics. The flat timing
-  check, with both levels' extracted parasitics, keeps +0.327 ns of setup
-  and +0.084 ns of hold on sign-off's views (run r13).
-- The Liberty models of ``fec_top`` carry no OCV and only the latest
-  clock-to-output path (Views, above). Against the routed top on run r13 the
-  models' setup and hold times on ``dmd_*`` and ``mac_ready`` are 0.17 to
-  0.30 ns smaller at slow, and the minimum clock-to-output of ``dmd_ready``
-  is 0.37 ns later at slow and 0.13 ns later at fast in the functional mode.
+- Power comes from simulations without cell delays, and each lane of the top
+  counts at the power of the lane's workload run, whose traffic is built to
+  the figures of a lane in the top's workload (Power, above). The drop from
+  the ring to a lane cell adds the worst points of the two levels, which need
+  not lie on one path, so it is an upper bound.
+- The models and the lanes' views are corrected at the conditions of the
+  comparison: each input driven by an sg13g2_buf_4, each output loaded with
+  10 fF, and the clock pins driven as in the SDC. Away from those conditions
+  the arcs keep the generator's dependence on slew and load.
+- The chip's fill is not in any timing figure (Metal density, above).
+- On the PDK's own cell views (revision 0.1.4, whose pin capacitances lie
+  about 7% above the copies that sign-off reads) the block misses setup flat
+  by 0.035 ns at one register of the collect queue
+  (``u_collect.u_bursts.level[5]``), where sign-off's views give +0.165 ns
+  (run r15). A chip signed off on those views sees that path fail.
+- ``fec_top.lef`` carries no antenna values, so the chip's antenna repair
+  does not see the gates and wires behind the block's pins. The kit's antenna
+  deck on the chip's GDS covers them.
 - Bursts shorter than two bytes a cycle are decoded at the rates given in
   :doc:`rates`, below the two bytes a cycle of the workload.

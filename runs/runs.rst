@@ -29,6 +29,10 @@ r12    lane    fresh clone, PASS     +0.399      0         +0.091  0         0  
 r12    top     all checks pass       +0.327      0         +0.084  0         0      445,011
 r13    lane    release, PASS         +0.399      0         +0.091  0         0      778,338
 r13    top     release, PASS         +0.327      0         +0.084  0         0      445,011
+r14    lane    record, PASS          +0.399      0         +0.091  0         0      778,338
+r14    top     record, PASS          +0.165      0         +0.093  0         0      446,727
+r15    lane    release, PASS         +0.399      0         +0.091  0         0      778,338
+r15    top     release, PASS         +0.165      0         +0.093  0         0      446,727
 =====  ======  ====================  ==========  ========  ======  ========  =====  ============
 
 From r03 on the figures are sign-off's, with extracted parasitics: setup at
@@ -46,11 +50,15 @@ power-up fix, the lane's clock port buffer and repair without ``buf_1``; every
 check of both levels and every own check passed, and the top's run failed only
 on a pending row that no longer covered a failure. r13 is release 1.0, one
 ``make signoff`` with the release bars from a fresh clone, both levels
-signed off, and its hand-off views.
+signed off, and its hand-off views. r14 signed off both levels of release
+1.0.1 with ``--record`` in the working build: the lane of release 1.0 with its
+corrected views and its workload run, and the top rebuilt with those views and
+with diodes on the long memory nets. r15 is release 1.0.1, a fresh clone that
+built both levels and then ran sign-off with the release bars.
 
 Records: :doc:`r01_first_placement`, :doc:`r02_lane_widened`,
 :doc:`r03_lane_signoff`, :doc:`r04_top_signoff`, :doc:`r05_top_eco_attempt`,
 :doc:`r06_top_calibrated`, :doc:`r07_top_timing_met`,
 :doc:`r08_top_memory_hold`, :doc:`r09_clean_signoff`,
 :doc:`r10_top_lane_clock_pins`, :doc:`r11_clean_signoff`,
-:doc:`r12_clean_signoff`, :doc:`r13_release`.
+:doc:`r12_clean_signoff`, :doc:`r13_release`, :doc:`r15_release`.

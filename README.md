@@ -9,51 +9,60 @@ quarter, a half and three quarters of its parity count erased, taking the
 least reliable bytes. Corrected information bytes go to the MAC in arrival
 order, with a status word for every codeword.
 
-<img src="runs/r13_top_final.png" width="480" alt="fec_top routed, run r13">
+<img src="runs/r15_top_final.png" width="480" alt="fec_top routed, run r15">
 
-*fec_top routed (run r13, release 1.0): buffer macros along the north edge,
+*fec_top routed (run r15, release 1.0.1): buffer macros along the north edge,
 the logic strip, and the four lanes along the south edge.*
 
 ## Targets and results
 
-Release 1.0 is commit 671b086. The figures below come from run r13
-(`runs/r13_release.rst`): a fresh clone of that commit, with `build/` linked
-to an empty folder, ran `make -j2 signoff SIGNOFF_FLAGS=--release` and then
-`make handoff`. **Both levels give SIGNOFF PASS under the release bars**,
-every own check passes and `signoff/pending` is empty. Timing is sign-off's,
-with extracted parasitics and 5% OCV: setup at slow (1.08 V, 125 C), hold at
-fast, both modes.
+Release 1.0.1 is commit 83b0a36. The figures below come from run r15
+(`runs/r15_release.rst`): a fresh clone, with `build/` linked to an empty
+folder, built both levels, and on the release commit ran `make -j2 signoff
+SIGNOFF_FLAGS=--release` and `make handoff`. The release commit adds to the
+built one only `runs/signoff.csv`, which run r14 renewed with `--record` in the
+working build. **Both levels give SIGNOFF PASS under the release bars** and
+`signoff/pending` is empty. One own check misses: flat timing on the PDK's own
+cell views reads −0.035 ns of setup at one endpoint of the collect queue, so
+`make signoff` ends in a failure of its parasitic checks (Status, below).
+Timing is sign-off's, with extracted parasitics and 5% OCV: setup at slow
+(1.08 V, 125 C), hold at fast, both modes.
 
 | Target | Required | fec_lane | fec_top | Source |
 |---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | r13 |
-| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.399 ns | +0.327 ns | r13 |
-| Hold, fast corner | ≥ 0 | +0.091 ns | +0.084 ns | r13 |
-| Clock-pin slew, typical | ≤ 150 ps | 63.8 ps | 79.3 ps | r13 |
-| Clock-path slew, slow (own check) | ≤ 0.25 ns | 0.189 ns | 0.212 ns | r13 |
-| Slew, capacitance, fanout | kit and SDC limits | met | met | r13 |
-| DRC, LVS, antennas, routing | clean | clean | clean | r13 |
-| Static IR drop, fed at the pins / the ring | 1.5% a level | 0.067% (0.81 mV) | 0.558% (6.70 mV) | r13 |
-| IR drop, ring to a lane cell (sum) | 3% | – | 0.620% (7.45 mV) | r13 |
-| Flat timing, sign-off's / the PDK's views | slack ≥ 0 | – | setup +0.327 / +0.126 ns, hold +0.084 / +0.035 ns | r13 |
-| Gate-level bench, all ones and random starts | pass | pass | pass | r13 |
-| Power, workload | – | 20.53 mW | 109.2 mW with the lanes | r13 |
-| Throughput, workload run | 2.0 bytes a cycle | – | 2.000 | r13, `fec_top_tb` workload |
-| Lane latency, idle lane | ≤ 720 cycles | 478 | – | r13, `fec_lane_tb` latency |
-| Coverage, lines / branches | 90% / 90% | 99.6% / 98.9% | 99.0% / 98.5% | r13 |
-| Mutants, all / control | 85% / 70% | 90% / 95% | 100% / 100% | r13 |
-| Logic cells (planned 20,000 / 12,000) | size check ≤ 1.5 × limit | 43,311 | 14,293 | r13 |
-| Placed cells (planned about 92,000 in all) | – | 50,357 each | 23,109 own, 224,537 in all | r13 |
+| Sign-off, release bars | SIGNOFF PASS | PASS | PASS | r15 |
+| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.399 ns | +0.165 ns (+0.327 in r13) | r15 |
+| Hold, fast corner | ≥ 0 | +0.091 ns | +0.093 ns | r15 |
+| Clock-pin slew, typical | ≤ 150 ps | 63.8 ps | 119.5 ps | r15 |
+| Clock-path slew, slow (own check) | ≤ 0.25 ns | 0.189 ns | 0.192 ns | r15 |
+| Slew, capacitance, fanout | kit and SDC limits | met | met | r15 |
+| DRC, LVS, antennas, routing | clean | clean | clean | r15 |
+| Strict antenna reading of the top's GDS (own check) | ratio ≤ 220 | – | 8 gates at 200 to 202.11 | r15 |
+| Static IR drop, fed at the pins / the ring | 1.5% a level | 0.067% (0.80 mV) | 0.517% (6.20 mV) | r15 |
+| Flat timing, sign-off's views (own check) | slack ≥ 0 | – | setup +0.165 ns, hold +0.091 ns | r15 |
+| Flat timing, the PDK's views (own check) | slack ≥ 0 | – | **setup −0.035 ns (missed)**, hold +0.045 ns | r15 |
+| Timing views against the routed levels (own check) | ≤ 1 ps optimistic | +0.2 ps at most | −0.9 ps (never optimistic) | r15, `make handoff` |
+| Gate-level bench, all ones and random starts | pass | pass | pass | r15 |
+| Power, workload | – | 18.99 mW (workload run) | 103.0 mW with the lanes | r15 |
+| Throughput, workload run | 2.0 bytes a cycle | – | 2.000 | r15, `fec_top_tb` workload |
+| Lane latency, idle lane | ≤ 720 cycles | 478 | – | r15, `fec_lane_tb` latency |
+| Coverage, lines / branches | 90% / 90% | 99.6% / 98.9% | 99.0% / 98.5% | r15 |
+| Mutants, all / control | 85% / 70% | 90% / 95% | 100% / 100% | r15 |
+| Logic cells (planned 20,000 / 12,000) | size check ≤ 1.5 × limit | 43,311 | 14,293 | r15 |
+| Placed cells (planned about 92,000 in all) | – | 50,357 each | 23,299 own, 224,727 in all | r15 |
 | CHIEN_POSITIONS | 4 to 8 | 4 (TRIALS_MAX 3) | – | specification |
-| Utilization at the floorplan | 54% / 52% | 53.88% | 51.78% | r13 |
-| Outline (die area goal) | ≤ 1,400,000 / 8,570,000 µm² | 1,396,398 µm² | 8,565,118 µm², 1.95:1 | r13 |
-| Channels between lanes | ≤ 40 µm | – | 39.84 µm | r13, floorplan check |
+| Utilization at the floorplan | 54% / 52% | 53.88% | 51.78% | r15 |
+| Outline (die area goal) | ≤ 1,400,000 / 8,570,000 µm² | 1,396,398 µm² | 8,565,118 µm², 1.95:1 | r15 |
+| Channels between lanes | ≤ 40 µm | – | 39.84 µm | r15, floorplan check |
 
-The project's own checks on r13 all pass: four-state reset runs, TopMetal2
-spacing, clock-pin slew, scan shift through every chain (lane 2 chains, top
-9), flat timing in both modes on sign-off's and on the PDK's cell views, the
-floorplan and scan targets on both routed levels (with the top's pin order)
-and the feed points against the built ring.
+The project's own checks on r15 pass but for one: four-state reset runs,
+TopMetal2 spacing, clock-pin slew, scan shift through every chain (lane 2
+chains, top 9), flat timing in both modes on sign-off's cell views, the
+floorplan and scan targets on both routed levels (with the top's pin order),
+the feed points against the built ring, the strict antenna reading of the
+top's GDS, and the comparison of both levels' timing views with their routed
+levels pass. Flat timing on the PDK's own cell views misses setup at slow by
+0.035 ns (hold +0.045 ns passes).
 
 The rates of the other burst shapes are in `doc/rates.rst` and measured by the
 top testbench: depth 1 gives 1.000, depth 5 1.998, and an 8160-byte burst
@@ -71,25 +80,43 @@ both levels with scan chains, clock trees, an ECO stage and routed lane views,
 sign-off of both levels with the release bars, the project's own checks, each
 written and seen to fail on a bad input (four-state reset run, scan shift
 through every chain, flat timing on both sets of cell views, TopMetal2
-spacing, clock-pin slew, floorplan and scan targets, feed points), and the
-hand-off views (`make handoff`, `doc/integration.rst`, `doc/release.rst`).
+spacing, clock-pin slew, floorplan and scan targets, feed points, strict
+antenna reading, timing views against their routed levels), and the hand-off
+views (`make handoff`, `doc/integration.rst`, `doc/release.rst`).
 
-Since r11 (runs r12 and r13): every clock gate opens while its reset is low,
-which cured the top's gate-level bench at random starts; the lane's clk port
-gets a buffer beside it, which took its root buffer's input from 0.257 to
-0.069 ns; and repair uses no `buf_1`, which took the lanes' paths on the PDK's
-own cell views from −0.009 to +0.860 ns.
+Since release 1.0 (runs r14 and r15, `runs/r15_release.rst`):
 
-Open and estimated, none of it a sign-off item (`doc/release.rst` lists each):
+- the timing views of both levels are written from the routed level with its
+  extracted parasitics and corrected until no figure at any pin is optimistic
+  against the routed level (the lanes' views, one library a corner, and the
+  top's, a late and an early library for each mode and corner); `make handoff`
+  checks both levels' views and shows release 1.0's model failing that check
+  by up to 3.10 ns;
+- the top is rebuilt with the lanes' new views and with a diode below each
+  memory input on a net of 100 µm or more, which the strict antenna reading
+  asked for: its worst ratio is 202.11 (8 gates at 200 or more), against
+  196.27 on release 1.0 and 223.23 on the first rebuild without those diodes;
+- the lane's power comes from a run with the traffic that a lane receives in
+  the top's workload (18.99 mW against 20.53 mW from its latency run);
+- the density of the delivered GDS is measured, and the chip's fill covers the
+  block (`doc/integration.rst`, Metal density).
 
+Open and estimated (`doc/release.rst` lists each):
+
+- flat timing on the PDK's own cell views (revision 0.1.4, pin capacitances
+  about 7% above the copies that sign-off reads) misses setup by 0.035 ns at
+  `u_collect.u_bursts.level[5]`, where sign-off's views give +0.165 ns; the
+  diodes on the long memory nets moved cells in the logic strip and took the
+  flow's own setup figure from +0.361 to +0.194 ns; a setup margin in the
+  top's repair or an ECO on that path would close it, and neither was run;
 - the block is more than twice the size that the requirements planned (below);
-- the Liberty models of `fec_top` carry no OCV and only the latest
-  clock-to-output path, so they are optimistic at the boundary (by 0.17 to
-  0.30 ns on the north inputs at slow, and 0.37 ns on `dmd_ready`'s minimum
-  clock-to-output); the chip must time hold at the pins and the resets on the
-  hand-off netlist with its SPEF;
-- the lane's Liberty views come from placement-estimated parasitics, and the
-  top's power counts each lane at its own run's power;
+- the block is delivered without fill; no extraction here counts the chip's
+  fill, and with every capacitance 5% higher the block misses setup flat by
+  0.034 ns (2% higher still meets it);
+- the lane's `rst_n` arc carries the shift mode's latency-free bound, so it is
+  1.28 ns pessimistic in the functional mode at slow;
+- `fec_top.lef` carries no antenna values;
+- power comes from simulations without cell delays;
 - the flow's results repeat only at the pinned thread counts (lane 8, top 6).
 
 ## RTL freeze
@@ -97,7 +124,8 @@ Open and estimated, none of it a sign-off item (`doc/release.rst` lists each):
 The RTL was frozen at commit b8c01a6. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. One
 change followed, 8293e2e, which opens every clock gate while its reset is
-low, for the top's gate-level bench that failed at random starts in r11. The outlines at freeze, which the outline target holds
+low, for the top's gate-level bench that failed at random starts in r11.
+Release 1.0.1 changes no RTL. The outlines at freeze, which the outline target holds
 (`doc/floorplan.rst`, Outlines at RTL freeze):
 
 | Level | Die | Core |
@@ -123,8 +151,10 @@ is not committed.
 |---|---|
 | `make ci` | the test command: benches, coverage and mutants at both levels, the lane flow through global placement with its scan shift, early constraint checks, the floorplan check and the project's own checks |
 | `make -j2 signoff` | every level from the RTL to GDS, then `signoff` at both levels and the project's own checks on the final netlists, the lane's sign-off beside the top's build (about 1.5 hours; never run it with `-n`). `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` (not both in one run) |
-| `make handoff` | the hand-off views of `fec_top` into `build/handoff` from the final databases (`doc/integration.rst`, Views); `make handoff-compare` times the Liberty model against the routed top |
-| `make lane-final lane-abstract top-final` | both levels to routed databases and GDS, through the ECO stage (`lane-eco`, `top-eco`) |
+| `make handoff` | the hand-off views of `fec_top` into `build/handoff` from the final databases (`doc/integration.rst`, Views), with `handoff-compare` (both levels' timing views against their routed levels, failing on any figure over 1 ps optimistic) and `check-views-fault` (release 1.0's model must fail it) |
+| `make density-report` | the kit's density deck on the top's GDS, reported by layer and rule (the block is delivered without fill) |
+| `make flat-fill-estimate` | flat timing with every capacitance of sign-off's extraction scaled by `FLAT_FILL_SCALE` (default 1.10) |
+| `make lane-final lane-abstract top-final` | both levels to routed databases and GDS, through the ECO stage (`lane-eco`, `top-eco`); `lane-abstract` writes the lane's corrected views and checks them against the routed lane |
 | `make check-kit` | the withdrawn 2048x64 SRAM must fail to link |
 | `make ring-feeds` | writes sign-off's supply feed points from the top's ring (`check-ring-feeds` compares them) |
 
