@@ -484,9 +484,9 @@ Metal density
 -------------
 
 The block is delivered without metal fill, and the chip's fill covers it. The
-kit's density rules are judged over the whole die and in 800 µm windows, most
-of which cross the block's edge, and the kit's filler fills only inside the
-seal ring that the chip draws. Fill added in the block's own flow would not
+kit's density rules are judged over the whole chip and in 800 µm windows,
+which along the block's edges take in the chip around it, and the kit's
+filler fills only inside the seal ring that the chip draws. Fill added in the block's own flow would not
 show in its timing either, since the extraction here leaves fill shapes out:
 on release 1.0's top, OpenROAD's ``density_fill`` added 264,595 shapes and the
 extracted SPEF came out unchanged.
@@ -528,8 +528,8 @@ extracted SPEF came out unchanged.
 Every metal is below the kit's global minimum, and Activ too. The chip must
 fill Activ and Metal1 to TopMetal2 inside the block's outline with the kit's
 filler until the global rules and the 800 µm windows of Metal1 to Metal5
-(M1Fil.h to M5Fil.h, with 201 markers on this GDS) are met,
-and must time the block with its fill extracted, from the hand-off netlists
+(M1Fil.h to M5Fil.h, with 201 markers on this GDS) are met, and must time
+the block with its fill extracted, from the hand-off netlists
 and its own extraction of the filled layout. Fill adds capacitance that the
 block's sign-off has not counted. With every capacitance of sign-off's
 extraction 2% higher the block still meets setup flat
