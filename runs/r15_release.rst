@@ -281,7 +281,13 @@ mixes.
 Not run
 -------
 
-- No setup margin or ECO was run for the flat check on the PDK's views.
+- No setup margin or ECO was run for the flat check on the PDK's views. After
+  r15 the working build tried a span of 300 um for the memory diodes (19
+  diodes) to see whether fewer of them keep the collect queue's slack; its
+  detailed routing stalled as the run with 244 did (11 minutes in one
+  iteration at 90%) and was stopped. So the router's stall does not follow
+  the number of diodes, and the 99 of this release routed in the usual time
+  twice (r14 and r15).
 - The density was measured on r14's GDS, streamed from the same DEF as r15's
   (``final.def`` and ``final.v`` of both levels are identical byte for byte),
   not on r15's own GDS.
