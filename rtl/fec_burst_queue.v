@@ -16,6 +16,11 @@ module fec_burst_queue (
     reg [4:0] read_pointer;
     reg [5:0] level;
 
+    // Both neighbours of the level are ready before retire arrives, which
+    // comes late from the head entry's compare in the collector.
+    wire [5:0] level_up = level + 6'd1;
+    wire [5:0] level_down = level - 6'd1;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 5'd0;
@@ -28,10 +33,8 @@ module fec_burst_queue (
             if (retire) begin
                 read_pointer <= read_pointer + 5'd1;
             end
-            if (write & ~retire) begin
-                level <= level + 6'd1;
-            end else if (retire & ~write) begin
-                level <= level - 6'd1;
+            if (write != retire) begin
+                level <= retire ? level_down : level_up;
             end
         end
     end

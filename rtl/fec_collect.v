@@ -37,7 +37,7 @@ module fec_collect (
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .write       (burst_begin),
-        .write_entry ({burst_depth, burst_fault, burst_tag, burst_channel}),
+        .write_entry ({burst_depth - 8'd1, burst_fault, burst_tag, burst_channel}),
         .room        (burst_room),
         .retire      (burst_done),
         .head_entry  (head_entry)
@@ -46,7 +46,9 @@ module fec_collect (
     wire [5:0] head_channel = head_entry[5:0];
     wire [6:0] head_tag = head_entry[12:6];
     wire [1:0] head_fault = head_entry[14:13];
-    wire [7:0] head_depth = head_entry[22:15];
+    // The entry holds the position of the burst's last codeword (depth - 1),
+    // so that the compare below needs no subtractor after the queue's read mux
+    wire [7:0] head_last = head_entry[22:15];
 
     // Output queue Q
     reg [64:0] queue0;
@@ -77,7 +79,7 @@ module fec_collect (
     // Position in the head burst
     reg [7:0] burst_codeword;
 
-    wire burst_last = burst_codeword == head_depth - 8'd1;
+    wire burst_last = burst_codeword == head_last;
 
     assign burst_done = codeword_done & burst_last;
 
