@@ -260,7 +260,7 @@ SIGNOFF_RUN_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS := build/signoff/status
 SIGNOFF_LAYOUT_CHECKS := check-fourstate-netlists check-tm2-spacing scan-shift check-floorplan-routed check-ring-feeds check-antenna-strict
-SIGNOFF_PARASITIC_CHECKS := check-clock-slew check-flat check-flat-platform
+SIGNOFF_PARASITIC_CHECKS := check-clock-slew check-flat check-flat-platform check-flat-fill
 SIGNOFF_PARTS := fec_lane fec_top layout_checks parasitic_checks
 SIGNOFF_NETLISTS := FOURSTATE_LANE_NETLIST=$(LANE)/final.v FOURSTATE_TOP_NETLIST=$(TOP)/final.v \
     SCAN_LANE_DB=$(LANE)/final.odb SCAN_LANE_NETLIST=$(LANE)/final.v \

@@ -95,27 +95,55 @@ check-flat-faults: flat-placed-views
 	@grep -q "^FAIL missing: $(FLAT_FAULTS)/absent.spef does not exist" $(FLAT_FAULTS)/missing_spef.log
 	@echo "flat timing fails on the delay chain and on the missing SPEF"
 
-# Fill estimate
-# The chip's fill over the block adds capacitance that sign-off's extraction
-# has not seen. This times the block flat on sign-off's cell views with every
-# capacitance of sign-off's SPEF scaled by FLAT_FILL_SCALE, for the
-# integration notes.
-FLAT_FILL_SCALE ?= 1.10
-FLAT_FILL := $(FLAT)/fill
+# Scaled parasitics
+# $(1) folder, $(2) scale. Writes sign-off's SPEF of both levels at both
+# corners with every capacitance scaled, through the SPEF's C_UNIT.
 FLAT_FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-
-.PHONY: flat-fill-estimate
-flat-fill-estimate:
+define flat_scaled_spef
 	@for level in lane top; do \
-	    mkdir -p $(FLAT_FILL)/$$level; \
+	    mkdir -p $(1)/$$level; \
 	    for corner in $(FLAT_FILL_CORNERS); do \
 	        source=build/signoff/fec_$$level/parasitics/$$corner.spef; \
 	        test -s $$source || { echo "FAIL missing: $$source"; exit 1; }; \
-	        awk -v scale=$(FLAT_FILL_SCALE) '!done && /^\*C_UNIT [0-9.]+ [FP]F$$/ { $$2 = $$2 * scale; done = 1 } { print } \
-	            END { exit !done }' $$source > $(FLAT_FILL)/$$level/$$corner.spef \
-	            || { echo "FAIL fill estimate: $$source has no C_UNIT to scale"; exit 1; }; \
+	        awk -v scale=$(2) '!done && /^\*C_UNIT [0-9.]+ [FP]F$$/ { $$2 = $$2 * scale; done = 1 } { print } \
+	            END { exit !done }' $$source > $(1)/$$level/$$corner.spef \
+	            || { echo "FAIL fill: $$source has no C_UNIT to scale"; exit 1; }; \
 	    done; \
 	done
+endef
+
+# Chip case
+# The chip times the block flat on the PDK's own views after filling the die,
+# and OpenRCX here ignores fill shapes. Every capacitance of sign-off's SPEF is
+# scaled by the fill budget of the integration notes, on the kit's views,
+# setup at slow and hold at fast in both modes.
+FLAT_FILL_BUDGET ?= 1.05
+FLAT_CHIP := $(FLAT)/chip
+
+.PHONY: check-flat-fill check-flat-fill-fault
+check-flat-fill:
+	$(call flat_scaled_spef,$(FLAT_CHIP),$(FLAT_FILL_BUDGET))
+	@failed=""; for session in $(FLAT_SESSIONS); do \
+	    { $(call flat_session,$(FLAT_CHIP),$$session,FLAT_CLOCKS=propagated \
+	        FLAT_LANE_SPEF=$(FLAT_CHIP)/lane FLAT_TOP_SPEF=$(FLAT_CHIP)/top $(FLAT_NO_FIGURES)); } || failed="$$failed $$session"; \
+	done; \
+	test -z "$$failed" || { echo "with the fill budget of $(FLAT_FILL_BUDGET), flat timing on the kit's views failed in$$failed"; exit 1; }; \
+	echo "with the fill budget of $(FLAT_FILL_BUDGET), flat timing on the kit's views passed in every mode and corner"
+
+# A budget of three times the capacitance must fail setup at slow
+check-flat-fill-fault:
+	@! $(MAKE) --no-print-directory check-flat-fill FLAT_FILL_BUDGET=3.0 FLAT_SESSIONS=func_slow FLAT_CHIP=$(FLAT)/chip_fault
+	@grep -q "^FAIL slack" $(FLAT)/chip_fault/func_slow.log
+	@echo "flat timing with three times the capacitance fails as it must"
+
+# Fill estimate
+# The same on sign-off's cell views with any scale, for the integration notes
+FLAT_FILL_SCALE ?= 1.10
+FLAT_FILL := $(FLAT)/fill
+
+.PHONY: flat-fill-estimate
+flat-fill-estimate:
+	$(call flat_scaled_spef,$(FLAT_FILL),$(FLAT_FILL_SCALE))
 	@failed=""; for session in func_slow func_fast; do \
 	    { $(call flat_session,$(FLAT_FILL),$$session,FLAT_CLOCKS=propagated FLAT_LIBERTY=platform \
 	        FLAT_LANE_SPEF=$(FLAT_FILL)/lane FLAT_TOP_SPEF=$(FLAT_FILL)/top $(FLAT_NO_FIGURES)); } || failed="$$failed $$session"; \

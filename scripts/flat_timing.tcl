@@ -281,11 +281,15 @@ foreach name [list fec_top {*}$lanes] {
     set tns($name) 0.0
     set worst($name) ""
 }
+# Every endpoint's slack goes to slacks.txt, so that two sessions on other
+# views or parasitics can be compared endpoint by endpoint
+set slack_file [open $report/slacks.txt w]
 foreach pin [sta::endpoints] {
     set slack [get_property $pin slack_$check]
     if {![string is double -strict $slack] || abs($slack) > 1e20} {
         continue
     }
+    puts $slack_file "[get_full_name $pin] [format %.4f $slack]"
     set name [region [get_full_name $pin]]
     incr endpoints($name)
     if {$worst($name) eq "" || $slack < $worst($name)} {
@@ -296,6 +300,8 @@ foreach pin [sta::endpoints] {
         set tns($name) [expr {$tns($name) + $slack}]
     }
 }
+
+close $slack_file
 
 # Clock arrival at the registers
 proc mean {values} {
