@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/antenna_figures.tcl
 
 # Run-time copy of the constraints without the neighbours' driving cell,
 # which write_timing_model would otherwise count into every arc of the view.
@@ -33,4 +34,5 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/$level.lef
+    antenna_figures $build/$level.lef
 }

@@ -1,9 +1,11 @@
 source flow/common.tcl
+source flow/antenna_figures.tcl
 read_db $build/final.odb
 set block [ord::get_db_block]
 set handoff $env(HANDOFF_DIR)
 set abstract $handoff/$level.lef
 write_abstract_lef -bloat_occupied_layers $abstract
+antenna_figures $abstract
 
 # Obstructions
 # The chip joins the ring from outside, on TopMetal2 over the west and east

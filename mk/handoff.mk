@@ -50,7 +50,7 @@ $(HANDOFF)/fec_top.gds: $(TOP)/final.gds $(HANDOFF)/fec_top.lef scripts/handoff_
 	cp $(TOP)/final.gds $@
 
 # LEF
-$(HANDOFF)/fec_top.lef: $(TOP)/final.odb flow/handoff_lef.tcl scripts/handoff_check.py
+$(HANDOFF)/fec_top.lef: $(TOP)/final.odb flow/handoff_lef.tcl flow/antenna_figures.tcl scripts/handoff_check.py
 	$(call handoff_session,lef,$(TOP)/final.odb,FLOW_LEVEL=fec_top,flow/handoff_lef.tcl)
 	@$(HANDOFF_CHECK) lef --lef $@ --rtl rtl/fec_top.v
 
