@@ -81,10 +81,20 @@ proc figures {label} {
     return $result
 }
 
+# Setup counts as missed below the level's target, which holds the margin that
+# the chip's views and fill take (settings)
+proc below {key value} {
+    global eco
+    if {[string match setup_* $key]} {
+        return [expr {$value < $eco(setup_target)}]
+    }
+    return [expr {[string match *_ns $key] ? $value < 0 : $value > 0}]
+}
+
 proc misses {figures} {
     set found {}
     dict for {key value} $figures {
-        if {[string match *_ns $key] ? $value < 0 : $value > 0} {
+        if {[below $key $value]} {
             lappend found "$key $value"
         }
     }
@@ -104,7 +114,7 @@ if {[llength $found] == 0} {
     dict for {key value} $before {
         puts $channel [format "%-24s %9s" $key $value]
     }
-    puts $channel "no setup, hold, slew, capacitance or fanout miss: 5_eco.odb is 5_route.odb unchanged"
+    puts $channel "no setup (target $eco(setup_target) ns), hold, slew, capacitance or fanout miss: 5_eco.odb is 5_route.odb unchanged"
     close $channel
     exit
 }
@@ -143,7 +153,7 @@ foreach inst [$block getInsts] {
 proc missed {pattern} {
     global before
     dict for {key value} $before {
-        if {[string match $pattern $key] && ([string match *_ns $key] ? $value < 0 : $value > 0)} {
+        if {[string match $pattern $key] && [below $key $value]} {
             return 1
         }
     }
@@ -161,7 +171,7 @@ if {$designed} {
 # +0.028 ns at sign-off. After it, setup is repaired back to this slack.
 set designed_setup_margin 0.2
 if {[missed setup_*]} {
-    repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
+    repair_timing -setup -setup_margin $eco(setup_target) -repair_tns 100
 } elseif {$designed} {
     repair_timing -setup -setup_margin $designed_setup_margin -repair_tns 100
 }

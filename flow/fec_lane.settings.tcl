@@ -98,5 +98,10 @@ set route(antenna_iterations) 5
 set route(antenna_margin) 10
 set route(block_diodes) 0
 
+# ECO
+# Flat on the kit's own views with the fill budget the lanes keep +0.69 ns,
+# above their own +0.40 ns (r15), so setup is repaired to zero slack only
+set eco(setup_target) 0.0
+
 # Fill
 set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

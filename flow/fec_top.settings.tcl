@@ -117,15 +117,22 @@ set route(end_iteration) 30
 # Slack at global route reads about 0.6 ns below the extracted figure
 set route(stop_setup_ns) -0.3
 set route(stop_hold_ns) -0.05
-# Setup is repaired at global route to this slack: in r06 the write enable
-# read +0.14 ns there and -0.06 ns at sign-off
-set route(setup_margin) 0.2
+# Setup is repaired at global route to the ECO's target below, since the
+# estimate there reads about 0.05 ns under the extracted figure (r15)
+set route(setup_margin) 0.6
 set route(repair_design) 1
 set route(congestion_iterations) 50
 set route(antenna_cell) {sg13g2_antennanp A}
 set route(antenna_iterations) 5
 set route(antenna_margin) 10
 set route(block_diodes) 1
+
+# ECO
+# The chip times the block flat on the kit's own views after filling the die.
+# In r15 that case took up to 0.50 ns from the top's endpoints near its worst
+# (the memories' enables, 0.40 ns at the burst queue), and sign-off reads
+# about 0.03 ns under the ECO's figure, so the routed top is repaired to this.
+set eco(setup_target) 0.6
 
 # Fill
 set fill(cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -3,10 +3,12 @@ set ::clock_tree_built 1
 open_checkpoint 4_cts {slow fast}
 
 # Diodes at the lane and memory pins
-# The lane's abstract carries no antenna values, so a net that crosses its
-# edge can break the rule in the merged GDS while check_antennas passes. A
-# diode is placed beside every lane input and beside every gate that a lane
-# output drives.
+# A diode is placed beside every lane input and beside every gate that a lane
+# output drives. They date from lane abstracts without antenna figures, when
+# a net that crossed the lane's edge could break the rule in the merged GDS
+# while check_antennas passed. The abstract now gives the lane's gate and
+# diffusion areas, and the diodes are kept, since the merged layout has been
+# read strictly only with them.
 if {$route(block_diodes)} {
     set block [ord::get_db_block]
     set diode_master [[ord::get_db] findMaster [lindex $route(antenna_cell) 0]]
@@ -79,7 +81,24 @@ if {$route(block_diodes)} {
         }
     }
     puts "memory pin diodes: [expr {$diodes - $lane_diodes}]"
+
+    # Diodes take free sites only
+    # Legalizing them among placed cells moved logic of the strip: in the
+    # build of release 1.0.1 the flow's own setup slack after its ECO fell
+    # from +0.361 to +0.194 ns. Every other cell is LOCKED for the placer
+    # and gets its own status back.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $diode_master || ![string match *_diode_* [$inst getName]]} {
+            lappend held [list $inst [$inst getPlacementStatus]]
+            $inst setPlacementStatus LOCKED
+        }
+    }
     detailed_placement
+    foreach entry $held {
+        lassign $entry inst status
+        $inst setPlacementStatus $status
+    }
     check_placement -verbose
     global_connect
 }
