@@ -159,6 +159,10 @@ proc missed {pattern} {
     }
     return 0
 }
+if {[info exists route(strap_layers)]} {
+    source flow/strap_tracks.tcl
+    close_strap_tracks $route(strap_layers)
+}
 global_route -start_incremental
 set designed [missed *_violations]
 if {$designed} {

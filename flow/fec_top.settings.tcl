@@ -105,6 +105,8 @@ set cts(wire_reach) 750
 set route(signal_layers) Metal2-TopMetal2
 set route(clock_layers) Metal2-TopMetal2
 set route(adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+# Straps whose neighbouring tracks are closed to global routing (flow/strap_tracks.tcl)
+set route(strap_layers) {TopMetal1 TopMetal2}
 set route(wire_rc_signal) {Metal2 Metal3}
 # Half the routed clock wiring of r06 lay on Metal2 and Metal3 (146 of 291 mm),
 # so clock wires are estimated with all four layers. With Metal4 and Metal5

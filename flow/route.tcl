@@ -107,6 +107,10 @@ if {$route(block_diodes)} {
 dict for {layer adjustment} $route(adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+if {[info exists route(strap_layers)]} {
+    source flow/strap_tracks.tcl
+    close_strap_tracks $route(strap_layers)
+}
 global_route -verbose -congestion_iterations $route(congestion_iterations) \
     -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
