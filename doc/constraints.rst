@@ -267,15 +267,66 @@ remaining differences justify:
 - Clock wires are estimated on Metal2 to Metal5, where r06 routed them.
 - Slew and capacitance are repaired 20% inside their limits, at placement,
   after the tree and again at global route, for the buffer memories' pins.
-- Setup is repaired to 0.2 ns at global route, and hold repair keeps 0.2 ns of
-  setup slack. The per-net spread of the fit (the 10th to 90th percentile of
-  estimate over extraction is 0.84 to 1.35 on long nets) still justifies this
-  margin.
+- Setup is repaired at global route to 0.0 ns in the lane and to the top's
+  setup target (below) at the top, and hold repair keeps 0.2 ns of setup
+  slack. The per-net spread of the fit (the 10th to 90th percentile of
+  estimate over extraction is 0.84 to 1.35 on long nets) still justifies a
+  margin there.
 - A memory input short of hold gets its delay cell at the pin before hold
   repair, so that the delay cannot land on a driver shared with the write
   enable (r08).
 - The ECO stage (``flow/eco.tcl``) extracts the routed database as sign-off
-  does and repairs what still misses there, so a last miss is fixed on
+  does and repairs what still misses there, with setup counted as missed
+  below the level's setup target (below), so a last miss is fixed on
   sign-off's own parasitics.
 
 None of this enters the SDC files: sign-off reads them as committed.
+
+Setup margin for the chip
+-------------------------
+
+Sign-off times each level on the cell views of the flow platform (revision
+0.1.3) with the block's own extraction. The chip times the block flat on the
+PDK's own views (revision 0.1.4) after its fill has covered the die, and
+neither difference is in sign-off's figure. The margin that the chip takes is
+measured on the layout, endpoint by endpoint, with the flat timing sessions of
+``scripts/flat_timing.tcl``: the same netlists and sign-off's SPEF, once on
+sign-off's views, once on the PDK's views, and once on the PDK's views with
+every capacitance scaled by the fill budget. ``scripts/view_offsets.py`` gives
+the slack that each endpoint loses against sign-off's views.
+
+The fill budget is 5% of the wire capacitance. It is not measured here: the
+block is delivered without fill, and OpenRCX in this flow ignores fill shapes
+(the kit's filler, run on release 1.0.1's top, added 264,595 shapes and left
+the SPEF unchanged). Scaling the SPEF's capacitance unit raises ground and
+coupling capacitance alike, which is the effect of floating fill between
+wires seen as a first-order estimate.
+
+On release 1.0.1's layout (run r15, func at slow, the endpoints within 1 ns of
+each region's worst):
+
+===========  =========  ===============  ======================================
+Region       Endpoints  PDK's views      PDK's views and fill budget
+===========  =========  ===============  ======================================
+fec_top      106        0.02 to 0.30 ns  0.02 to 0.50 ns (median 0.07)
+each lane    about 640  0.06 to 0.27 ns  0.10 to 0.42 ns (median 0.36)
+===========  =========  ===============  ======================================
+
+The loss is not one figure for all paths. At the top the largest fall on the
+buffer memories' enables (``A_MEN``, 0.50 ns), the burst queue's level
+counter and its entries' clock gates (0.38 to 0.40 ns). The two sets of memory
+views differ only in the form of one capacitance limit, so these losses lie in
+the standard cells and wires of the paths, which run along the logic strip.
+The lanes lose more in the median, but their flat slack on sign-off's views
+(+1.08 ns) stands well above their own figure (+0.40 ns), because the lane's
+port budgets are wider than the top's wires need, so the chip's case leaves
+them +0.69 ns. The top's own figure equals its flat one (+0.165 ns), so the
+top alone must carry the margin.
+
+The top's setup target is therefore 0.6 ns: the 0.50 ns of the worst endpoint,
+and 0.03 ns by which sign-off read below the flow's own extracted figure in
+r15, rounded up. The repair at global route and the ECO stage aim at it
+(``route(setup_margin)``, ``eco(setup_target)``); the ECO measures it as
+sign-off does, on the extracted level with the SDC's derates and uncertainty.
+The lane keeps 0.0 ns. ``make check-flat-fill`` times the chip's case in both
+modes (setup at slow, hold at fast) in the parasitic part of ``make signoff``.

@@ -20,16 +20,16 @@ fec_top,bench_bytes_per_cycle_depth5,1.998
 fec_top,bench_bytes_per_cycle_depth5_trials,1.73
 fec_top,bench_bytes_per_cycle_shortlong,1.491
 fec_top,bench_bytes_per_cycle_shortlong_trials,1.295
-fec_top,cell_area_um2,446727
+fec_top,cell_area_um2,448574
 fec_top,core_area_um2,8.24677e+06
 fec_top,die_area_um2,8.56512e+06
-fec_top,excepted_endpoints,4786
+fec_top,excepted_endpoints,4784
 fec_top,exceptions,16
-fec_top,hold_slack_ns,0.093164
+fec_top,hold_slack_ns,0.127934
 fec_top,max_delays_ns,9.76562
 fec_top,period_ns,9.76562
-fec_top,power_mw,103.048
-fec_top,setup_slack_ns,0.164508
-fec_top,synth_cells,15728
-fec_top,timed_endpoints,18270
-fec_top,wire_length_um,2.04986e+06
+fec_top,power_mw,102.885
+fec_top,setup_slack_ns,0.51275
+fec_top,synth_cells,15714
+fec_top,timed_endpoints,18269
+fec_top,wire_length_um,1.97428e+06
