@@ -83,6 +83,46 @@ foreach net [$block getNets] {
     }
 }
 
+# Signal wiring between the ring and the die edge
+# The router may take a top-layer track outside the ring (r16 ran a
+# TopMetal1 wire along the west edge), so every routed shape there is
+# blocked too.
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape xMin] >= $west && [$shape xMax] <= $east && [$shape yMin] >= $south && [$shape yMax] <= $north} {
+                continue
+            }
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            foreach layer $layers {
+                if {$layer in $top_layers} {
+                    lappend blocked($layer) [microns [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+                }
+            }
+        }
+    }
+    odb::delete_dbWirePathShape $path_shape
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathItr $iterator
+}
+
 set obstructions "  OBS\n"
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     append obstructions "    LAYER $layer ;\n     RECT  [microns [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]] ;\n"

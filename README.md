@@ -9,60 +9,59 @@ quarter, a half and three quarters of its parity count erased, taking the
 least reliable bytes. Corrected information bytes go to the MAC in arrival
 order, with a status word for every codeword.
 
-<img src="runs/r15_top_final.png" width="480" alt="fec_top routed, run r15">
+<img src="runs/r17_top_final.png" width="480" alt="fec_top routed, run r17">
 
-*fec_top routed (run r15, release 1.0.1): buffer macros along the north edge,
+*fec_top routed (run r17, release 1.0.2): buffer macros along the north edge,
 the logic strip, and the four lanes along the south edge.*
 
 ## Targets and results
 
-Release 1.0.1 is commit 83b0a36. The figures below come from run r15
-(`runs/r15_release.rst`): a fresh clone, with `build/` linked to an empty
-folder, built both levels, and on the release commit ran `make -j2 signoff
-SIGNOFF_FLAGS=--release` and `make handoff`. The release commit adds to the
-built one only `runs/signoff.csv`, which run r14 renewed with `--record` in the
-working build. **Both levels give SIGNOFF PASS under the release bars** and
-`signoff/pending` is empty. One own check misses: flat timing on the PDK's own
-cell views reads −0.035 ns of setup at one endpoint of the collect queue, so
-`make signoff` ends in a failure of its parasitic checks (Status, below).
-Timing is sign-off's, with extracted parasitics and 5% OCV: setup at slow
-(1.08 V, 125 C), hold at fast, both modes.
+Release 1.0.2 is commit 6efcf15. The figures below come from run r17
+(`runs/r17_release.rst`): a fresh clone of that commit, with `build/` linked
+to an empty folder, built both levels and ran `make -j2 signoff
+SIGNOFF_FLAGS=--release` straight through, then `make handoff`. The release
+commit's `runs/signoff.csv` comes from run r16, a `--record` run of the same
+content in the working build. **Both levels give SIGNOFF PASS under the
+release bars, every own check passes, and `make signoff` exits 0**;
+`signoff/pending` is empty. Timing is sign-off's, with extracted parasitics
+and 5% OCV: setup at slow (1.08 V, 125 C), hold at fast, both modes.
 
 | Target | Required | fec_lane | fec_top | Source |
 |---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | PASS | PASS | r15 |
-| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.399 ns | +0.165 ns (+0.327 in r13) | r15 |
-| Hold, fast corner | ≥ 0 | +0.091 ns | +0.093 ns | r15 |
-| Clock-pin slew, typical | ≤ 150 ps | 63.8 ps | 119.5 ps | r15 |
-| Clock-path slew, slow (own check) | ≤ 0.25 ns | 0.189 ns | 0.192 ns | r15 |
-| Slew, capacitance, fanout | kit and SDC limits | met | met | r15 |
-| DRC, LVS, antennas, routing | clean | clean | clean | r15 |
-| Strict antenna reading of the top's GDS (own check) | ratio ≤ 220 | – | 8 gates at 200 to 202.11 | r15 |
-| Static IR drop, fed at the pins / the ring | 1.5% a level | 0.067% (0.80 mV) | 0.517% (6.20 mV) | r15 |
-| Flat timing, sign-off's views (own check) | slack ≥ 0 | – | setup +0.165 ns, hold +0.091 ns | r15 |
-| Flat timing, the PDK's views (own check) | slack ≥ 0 | – | **setup −0.035 ns (missed)**, hold +0.045 ns | r15 |
-| Timing views against the routed levels (own check) | ≤ 1 ps optimistic | +0.2 ps at most | −0.9 ps (never optimistic) | r15, `make handoff` |
-| Gate-level bench, all ones and random starts | pass | pass | pass | r15 |
-| Power, workload | – | 18.99 mW (workload run) | 103.0 mW with the lanes | r15 |
-| Throughput, workload run | 2.0 bytes a cycle | – | 2.000 | r15, `fec_top_tb` workload |
-| Lane latency, idle lane | ≤ 720 cycles | 478 | – | r15, `fec_lane_tb` latency |
-| Coverage, lines / branches | 90% / 90% | 99.6% / 98.9% | 99.0% / 98.5% | r15 |
-| Mutants, all / control | 85% / 70% | 90% / 95% | 100% / 100% | r15 |
-| Logic cells (planned 20,000 / 12,000) | size check ≤ 1.5 × limit | 43,311 | 14,293 | r15 |
-| Placed cells (planned about 92,000 in all) | – | 50,357 each | 23,299 own, 224,727 in all | r15 |
+| Sign-off, release bars | SIGNOFF PASS | PASS | PASS | r17 |
+| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.399 ns | +0.513 ns (+0.165 in r15) | r17 |
+| Hold, fast corner | ≥ 0 | +0.091 ns | +0.128 ns | r17 |
+| Clock-pin slew, typical | ≤ 150 ps | 63.8 ps | 110.4 ps | r17 |
+| Clock-path slew, slow (own check) | ≤ 0.25 ns | 0.189 ns | 0.204 ns | r17 |
+| Slew, capacitance, fanout | kit and SDC limits | met | met | r17 |
+| DRC, LVS, antennas, routing | clean | clean | clean | r17 |
+| Strict antenna reading of the top's GDS (own check) | ratio ≤ 220 | – | no gate at 200 or more (8 in r15) | r17 |
+| Static IR drop, fed at the pins / the ring | 1.5% a level | 0.067% (0.80 mV) | 0.516% (6.20 mV) | r17 |
+| Flat timing, sign-off's views (own check) | slack ≥ 0 | – | setup +0.513 ns, hold +0.091 ns | r17 |
+| Flat timing, the PDK's views (own check) | slack ≥ 0 | – | setup +0.458 ns, hold +0.062 ns | r17 |
+| Flat timing, the chip's case: the PDK's views with 5% more capacitance (own check) | slack ≥ 0 | – | setup +0.402 ns, hold +0.061 ns | r17 |
+| Timing views against the routed levels (own check) | ≤ 1 ps optimistic | +0.2 ps at most | never optimistic | r17, `make handoff` |
+| Antenna figures in the abstracts | every signal pin | 89 pins | 137 pins | r17, `make handoff` |
+| Gate-level bench, all ones and random starts | pass | pass | pass | r17 |
+| Power, workload | – | 18.99 mW (workload run) | 102.9 mW with the lanes | r17 |
+| Throughput, workload run | 2.0 bytes a cycle | – | 2.000 | r17, `fec_top_tb` workload |
+| Lane latency, idle lane | ≤ 720 cycles | 478 | – | r17, `fec_lane_tb` latency |
+| Coverage, lines / branches | 90% / 90% | 99.6% / 98.9% | 99.0% / 98.5% | r17 |
+| Mutants, all / control | 85% / 70% | 90% / 95% | 100% / 100% | r17 |
+| Logic cells (planned 20,000 / 12,000) | size check ≤ 1.5 × limit | 43,311 | 14,283 | r17 |
+| Placed cells (planned about 92,000 in all) | – | 50,357 each | 23,246 own, 224,674 in all | r17 |
 | CHIEN_POSITIONS | 4 to 8 | 4 (TRIALS_MAX 3) | – | specification |
-| Utilization at the floorplan | 54% / 52% | 53.88% | 51.78% | r15 |
-| Outline (die area goal) | ≤ 1,400,000 / 8,570,000 µm² | 1,396,398 µm² | 8,565,118 µm², 1.95:1 | r15 |
-| Channels between lanes | ≤ 40 µm | – | 39.84 µm | r15, floorplan check |
+| Utilization at the floorplan | 54% / 52% | 53.88% | 51.78% | r17 |
+| Outline (die area goal) | ≤ 1,400,000 / 8,570,000 µm² | 1,396,398 µm² | 8,565,118 µm², 1.95:1 | r17 |
+| Channels between lanes | ≤ 40 µm | – | 39.84 µm | r17, floorplan check |
 
-The project's own checks on r15 pass but for one: four-state reset runs,
-TopMetal2 spacing, clock-pin slew, scan shift through every chain (lane 2
-chains, top 9), flat timing in both modes on sign-off's cell views, the
-floorplan and scan targets on both routed levels (with the top's pin order),
-the feed points against the built ring, the strict antenna reading of the
-top's GDS, and the comparison of both levels' timing views with their routed
-levels pass. Flat timing on the PDK's own cell views misses setup at slow by
-0.035 ns (hold +0.045 ns passes).
+The project's own checks on r17 all pass: four-state reset runs, TopMetal2
+spacing, clock-pin slew, scan shift through every chain (lane 2 chains, top
+9), flat timing in both modes on sign-off's cell views, on the PDK's own views,
+and on the PDK's views with the fill budget (the chip's case), the floorplan
+and scan targets on both routed levels (with the top's pin order), the feed
+points against the built ring, the strict antenna reading of the top's GDS,
+and the comparison of both levels' timing views with their routed levels.
 
 The rates of the other burst shapes are in `doc/rates.rst` and measured by the
 top testbench: depth 1 gives 1.000, depth 5 1.998, and an 8160-byte burst
