@@ -297,8 +297,8 @@ the slack that each endpoint loses against sign-off's views.
 
 The fill budget is 5% of the wire capacitance. It is not measured here: the
 block is delivered without fill, and OpenRCX in this flow ignores fill shapes
-(the kit's filler, run on release 1.0.1's top, added 264,595 shapes and left
-the SPEF unchanged). Scaling the SPEF's capacitance unit raises ground and
+(OpenROAD's ``density_fill``, run on release 1.0's top, added 264,595 shapes
+and left the SPEF unchanged). Scaling the SPEF's capacitance unit raises ground and
 coupling capacitance alike, which is the effect of floating fill between
 wires seen as a first-order estimate.
 
@@ -318,9 +318,9 @@ counter and its entries' clock gates (0.38 to 0.40 ns). The two sets of memory
 views differ only in the form of one capacitance limit, so these losses lie in
 the standard cells and wires of the paths, which run along the logic strip.
 The lanes lose more in the median, but their flat slack on sign-off's views
-(+1.08 ns) stands well above their own figure (+0.40 ns), because the lane's
-port budgets are wider than the top's wires need, so the chip's case leaves
-them +0.69 ns. The top's own figure equals its flat one (+0.165 ns), so the
+(+1.08 ns) stands well above their own figure (+0.40 ns), which lies on the
+path from the lane's ``rst_n`` under its 5.0 ns port budget, more than the
+top's reset tree takes. The chip's case leaves them +0.69 ns. The top's own figure equals its flat one (+0.165 ns), so the
 top alone must carry the margin.
 
 The top's setup target is therefore 0.6 ns: the 0.50 ns of the worst endpoint,

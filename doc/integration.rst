@@ -19,10 +19,10 @@ View       Contents
 GDS        ``fec_top.gds``, the complete layout, with the four lanes and all
            eight SRAMs merged in
 LEF        ``fec_top.lef``, the abstract: the outline, the 137 signal pins on
-           their edges and layers, VDD and VSS as the four sides of the ring,
-           Metal1 to Metal5 blocked over the whole die, and TopMetal1 and
-           TopMetal2 blocked inside the ring and over the block's own straps
-           and vias outside it
+           their edges and layers with their antenna figures, VDD and VSS as
+           the four sides of the ring, Metal1 to Metal5 blocked over the
+           whole die, and TopMetal1 and TopMetal2 blocked inside the ring and
+           over the block's own straps, wires and vias outside it
 Liberty    ``fec_top_MODE_CORNER_late.lib`` and ``_early.lib``, a pair for
            each mode (func, shift) and corner: slow (1.08 V, 125 °C),
            typical (1.20 V, 25 °C) and fast (1.32 V, −40 °C)
@@ -87,10 +87,10 @@ together.
 corner, the top's pairs under the copies of the SDC and the lanes' views
 under the lane's own constraints, and fails where any figure is more than
 1 ps optimistic. ``make handoff`` runs it, and shows release 1.0's model,
-which the generator alone wrote, failing it by up to 3.10 ns at ``rst_n``
-against this release's routed top (run r15).
+which the generator alone wrote, failing it by up to 2.96 ns at ``rst_n``
+against this release's routed top (run r16).
 
-.. list-table:: Views against the routed levels, run r15 (ps; no figure is optimistic by more than 0.2 ps)
+.. list-table:: Views against the routed levels, run r16 (ps; no figure is optimistic by more than 0.2 ps)
    :header-rows: 1
 
    * - Views
@@ -112,7 +112,7 @@ against this release's routed top (run r15).
    * - ``fec_top`` pairs
      - shift
      - 533
-     - 10.3 / 8.0 / 3.3 (``rst_n``), other pins 1.1
+     - 5.7 / 2.6 / 1.6 (``rst_n``), other pins 1.1
 
 The lanes' views, with which the top is built and signed off, are written the
 same way from the routed lane, one library a corner for both modes and both
@@ -120,7 +120,7 @@ analyses, since sign-off reads one. The lane's ``rst_n`` is a synchronous
 input in the functional mode and a latency-free bound in shift, where the
 top's ``rst_n`` pin reaches it directly, so its arc carries the shift
 reading and is 1.28 ns pessimistic in the functional mode at slow.
-The top's path from ``u_core_reset`` to the lanes keeps 2.00 ns
+In run r15 the top's path from ``u_core_reset`` to the lanes kept 2.00 ns
 of setup slack with it.
 
 Outline and pins
@@ -135,7 +135,11 @@ floorplan check (``make check-floorplan-top``) holds the placed top to it.
 Every signal pin is a 0.24 × 1.00 µm rectangle that starts at the die edge and
 reaches 1 µm into the die. The positions below are pin centres, measured from
 the die's south-west corner on the routed top (run r14, the same as in
-release 1.0).
+release 1.0). Release 1.0.2 keeps them: its hand-off LEF (run r16) gives the
+same outline, pins and ring pins as release 1.0.1's once the antenna figures
+are set aside, and differs otherwise only in three more TopMetal1
+obstructions outside the ring (a wire of ``scan_in[1]`` and its two vias at
+x = 0.82 to 2.46 µm, y = 1,511.18 to 1,527.10 µm).
 
 The 111 pins on the north edge stand on Metal4 at a pitch of 1.44 µm, with
 their centres at y = 2,093.62 µm. They form one row from x = 1,966.08 to
@@ -196,14 +200,14 @@ for hold, with 5% OCV and setup uncertainties of 0.3 ns on ``clk`` and 1.5 ns
 on ``ring_clk`` (50 ps for hold).
 
 The insertion delay below runs from the clock pin of ``fec_top`` to the
-registers, flat through the lanes, on run r14's routed layout (the layout of
-release 1.0.1) and sign-off's
+registers, flat through the lanes, on run r16's routed layout (the layout of
+release 1.0.2) and sign-off's
 extraction (``scripts/integration_figures.py``). The port registers are the
 first register behind each input and the last ahead of each output. Each
 register's figure is the middle of its early and late arrival with 5% OCV.
 The two modes give the same figures.
 
-.. list-table:: Clock insertion delay, run r14 (ns)
+.. list-table:: Clock insertion delay, run r16 (ns)
    :header-rows: 1
 
    * - Clock
@@ -218,62 +222,62 @@ The two modes give the same figures.
      - slow
      - port registers
      - 190
-     - 3.109
-     - 3.312
-     - 3.655
-     - 0.546
+     - 3.115
+     - 3.332
+     - 3.709
+     - 0.594
    * - ``clk``
      - slow
      - all, lanes included
      - 19,792
-     - 2.925
-     - 3.298
-     - 3.855
-     - 0.930
+     - 2.932
+     - 3.360
+     - 3.757
+     - 0.825
    * - ``clk``
      - typical
      - port registers
      - 190
-     - 1.986
-     - 2.110
-     - 2.336
-     - 0.350
+     - 1.990
+     - 2.120
+     - 2.348
+     - 0.358
    * - ``clk``
      - fast
      - port registers
      - 190
-     - 1.373
-     - 1.464
-     - 1.617
-     - 0.243
+     - 1.382
+     - 1.469
+     - 1.615
+     - 0.234
    * - ``clk``
      - fast
      - all, lanes included
      - 19,792
-     - 1.278
-     - 1.462
-     - 1.701
-     - 0.424
+     - 1.287
+     - 1.486
+     - 1.635
+     - 0.348
    * - ``ring_clk``
      - slow
      - all registers
      - 73
-     - 0.531
-     - 0.535
-     - 0.542
-     - 0.012
+     - 0.547
+     - 0.553
+     - 0.557
+     - 0.010
    * - ``ring_clk``
      - fast
      - all registers
      - 73
-     - 0.219
-     - 0.223
-     - 0.229
-     - 0.011
+     - 0.227
+     - 0.230
+     - 0.233
+     - 0.006
 
 The port budgets count from a register near the mean arrival at the top's own
-registers, 3.430 ns at slow, 2.186 ns at typical and 1.511 ns at fast on
-``clk``, and 0.535, 0.337 and 0.223 ns on ``ring_clk`` (run r14). The chip's tree
+registers, 3.436 ns at slow, 2.184 ns at typical and 1.506 ns at fast on
+``clk``, and 0.553, 0.349 and 0.230 ns on ``ring_clk`` (run r16). The chip's tree
 should balance the ``clk`` pin against the demodulator's and the MAC's
 registers by that delay.
 
@@ -351,11 +355,11 @@ its beat to the block's pins, and gives the MAC 4.9 ns from the block's pins to
 its own registers.
 
 The block meets every budget. Its own timing at the pins, flat through the
-lanes on run r14, counts from the clock edge at the ``clk`` or ``ring_clk``
+lanes on run r16, counts from the clock edge at the ``clk`` or ``ring_clk``
 pin and leaves the clock uncertainty out. A negative setup time means that
 data may arrive after the clock edge at the pin.
 
-.. list-table:: Input timing at the pins, run r14 (ns)
+.. list-table:: Input timing at the pins, run r16 (ns)
    :header-rows: 1
 
    * - Ports
@@ -366,30 +370,30 @@ data may arrive after the clock edge at the pin.
      - Hold time
    * - ``dmd_valid``, ``dmd_data``, ``mac_ready``
      - slow
-     - 0.819
-     - 0.413
-     - 0.646
-     - 2.995
+     - 1.225
+     - 0.433
+     - 0.233
+     - 2.981
    * - ``dmd_valid``, ``dmd_data``, ``mac_ready``
      - fast
-     - 3.495
-     - 0.245
-     - −0.016
-     - 1.341
+     - 3.602
+     - 0.244
+     - −0.117
+     - 1.337
    * - ``ring_si``, ``ring_shift``, ``ring_update``
      - slow
-     - 25.016
-     - 0.846
-     - 2.922
-     - −0.188
+     - 25.160
+     - 0.884
+     - 2.759
+     - −0.209
    * - ``ring_si``, ``ring_shift``, ``ring_update``
      - fast
-     - 27.141
-     - 0.418
-     - 1.125
-     - −0.057
+     - 27.222
+     - 0.431
+     - 1.036
+     - −0.062
 
-.. list-table:: Output timing at the pins, run r14 (ns)
+.. list-table:: Output timing at the pins, run r16 (ns)
    :header-rows: 1
 
    * - Ports
@@ -400,31 +404,31 @@ data may arrive after the clock edge at the pin.
      - Clock-to-output, min
    * - ``dmd_ready``, ``mac_valid``, ``mac_data``, ``mac_status``
      - slow
-     - 2.892
-     - 0.746
-     - 5.275
-     - 4.054
+     - 2.949
+     - 0.385
+     - 5.225
+     - 3.699
    * - ``dmd_ready``, ``mac_valid``, ``mac_data``, ``mac_status``
      - fast
-     - 3.973
-     - 0.239
-     - 2.179
-     - 1.725
+     - 3.926
+     - 0.130
+     - 2.221
+     - 1.610
    * - ``ring_so``
      - slow
-     - 27.781
-     - 0.578
-     - 1.281
-     - 1.136
+     - 27.723
+     - 0.626
+     - 1.358
+     - 1.201
    * - ``ring_so``
      - fast
-     - 28.214
-     - 0.201
-     - 0.520
-     - 0.462
+     - 28.195
+     - 0.215
+     - 0.546
+     - 0.484
 
-In shift mode the scan pins keep at least 26.5 ns of setup slack and 0.21 ns
-of hold slack at either clock.
+In shift mode the scan pins keep at least 27.2 ns of setup slack and 0.17 ns
+of hold slack at either clock (run r16).
 
 Power
 -----
@@ -443,7 +447,7 @@ ring is the chip's own. A chip strap on TopMetal2 wider than 5 µm that runs
 beside the ring for more than 50 µm must keep 5 µm from it (rule TM2.bR of the
 kit).
 
-.. list-table:: Supply at the typical corner, run r14
+.. list-table:: Supply at the typical corner, run r16
    :header-rows: 1
 
    * - Level
@@ -460,16 +464,16 @@ kit).
      - 0.80 mV (0.067%)
    * - ``fec_top``, lanes included
      - top bench, workload run
-     - 103.0 mW
-     - 85.9 mA
-     - 6.20 mV (0.517%)
+     - 102.9 mW
+     - 85.7 mA
+     - 6.20 mV (0.516%)
      - 5.94 mV (0.495%)
    * - Ring to a lane cell
      - sum of both levels
      -
      -
-     - 6.96 mV (0.580%)
-     - 6.74 mV (0.562%)
+     - 6.96 mV (0.579%)
+     - 6.74 mV (0.561%)
 
 The lane's workload run gives the lane the traffic that each lane receives in
 the top's workload: bursts of 32 codewords (n 255, T 16, three trials) every
@@ -479,6 +483,31 @@ takes 2.103 codewords per 1,000 cycles with 18.5 errors a codeword, the lane
 run 2.109 with 18.3 (``scripts/lane_traffic``). The top counts each of its
 four lanes at that run's power. Activity comes from simulations without cell
 delays, so glitch power is left out, and the figures are estimates.
+
+Antenna figures
+---------------
+
+Every signal pin of ``fec_top.lef``, and of the lane's abstract that the top's
+flow reads, carries the antenna figures of the routed level
+(``flow/antenna_figures.tcl``, named in each LEF):
+
+===========================  ===================================================
+Statement                    Figure
+===========================  ===================================================
+``ANTENNAGATEAREA``          the gate area that an input's net reaches inside
+                             the block, the lanes' and SRAMs' pins included
+``ANTENNADIFFAREA``          the diffusion on the net: the driver of an output,
+                             the diodes on an input
+``ANTENNAPARTIALMETALAREA``  the net's routed metal inside the block, a layer
+                             at a time, with the pins' own partial areas
+``ANTENNAPARTIALCUTAREA``    the same for each via layer
+===========================  ===================================================
+
+Of the top's 137 signal pins, the 60 inputs carry gate areas and the 77
+outputs diffusion areas; no top input has a diode on its net. The chip's
+antenna check adds its own wire to a pin's partial areas and holds the sum
+against the pin's gate area. OpenROAD's ``check_antennas`` reads the gate
+and diffusion figures of a macro pin, but not its partial areas.
 
 Metal density
 -------------
@@ -491,51 +520,83 @@ show in its timing either, since the extraction here leaves fill shapes out:
 on release 1.0's top, OpenROAD's ``density_fill`` added 264,595 shapes and the
 extracted SPEF came out unchanged.
 
-.. list-table:: Density of the delivered GDS, run r14 (``make density-report``)
+.. list-table:: Density of the delivered GDS, run r16 (``make density-report``)
    :header-rows: 1
 
    * - Layer
      - Density
      - Kit's global range
    * - Activ
-     - 32.55%
+     - 32.56%
      - 35 to 55%
    * - GatPoly
      - 20.84%
      - 15% at least
    * - Metal1
-     - 26.71%
+     - 26.72%
      - 35 to 60%
    * - Metal2
      - 13.82%
      - 35 to 60%
    * - Metal3
-     - 15.90%
+     - 15.87%
      - 35 to 60%
    * - Metal4
-     - 15.37%
+     - 15.33%
      - 35 to 60%
    * - Metal5
-     - 6.99%
+     - 6.89%
      - 35 to 60%
    * - TopMetal1
-     - 7.80%
+     - 7.76%
      - 25 to 70%
    * - TopMetal2
-     - 11.68%
+     - 11.56%
      - 25 to 70%
 
 Every metal is below the kit's global minimum, and Activ too. The chip must
 fill Activ and Metal1 to TopMetal2 inside the block's outline with the kit's
 filler until the global rules and the 800 µm windows of Metal1 to Metal5
-(M1Fil.h to M5Fil.h, with 201 markers on this GDS) are met, and must time
+(M1Fil.h to M5Fil.h, with 202 markers on this GDS) are met, and must time
 the block with its fill extracted, from the hand-off netlists
 and its own extraction of the filled layout. Fill adds capacitance that the
-block's sign-off has not counted. With every capacitance of sign-off's
-extraction 2% higher the block still meets setup flat
-(``make flat-fill-estimate``, +0.085 ns), and with 5% it misses
-by 0.034 ns at the collect queue's level counter, on sign-off's cell views.
-How much the kit's fill adds is not measured here.
+block's sign-off has not counted, and how much the kit's fill adds is not
+measured here. The block is closed with a fill budget of 5% of every
+capacitance on the PDK's own cell views (:doc:`constraints`, Setup margin for
+the chip), which ``make signoff`` checks (``check-flat-fill``). On those views
+the block keeps setup flat up to 14% more capacitance:
+
+.. list-table:: Flat timing on the PDK's views with scaled capacitance, run r16 (func; ns)
+   :header-rows: 1
+
+   * - Capacitance
+     - Setup, slow
+     - Hold, fast
+   * - as extracted
+     - +0.458
+     - +0.062
+   * - +5% (the fill budget)
+     - +0.402
+     - +0.061
+   * - +10%
+     - +0.177
+     - +0.061
+   * - +13%
+     - +0.050
+     - not run
+   * - +14%
+     - +0.006
+     - not run
+   * - +20%
+     - −0.302
+     - +0.060
+   * - +30%
+     - −0.878
+     - +0.058
+
+Under added capacitance the worst setup endpoints are a dispatch register
+(``dsp_byte[6]``), the enable of the first buffer SRAM (``u_bank0``) and the
+input stage's capacity counter, all on long wires of the logic strip.
 
 Test
 ----
@@ -583,14 +644,10 @@ Estimates and limits
   comparison: each input driven by an sg13g2_buf_4, each output loaded with
   10 fF, and the clock pins driven as in the SDC. Away from those conditions
   the arcs keep the generator's dependence on slew and load.
-- The chip's fill is not in any timing figure (Metal density, above).
+- The chip's fill is not in any extracted figure. The block holds a budget
+  of 5% more capacitance on the PDK's own cell views (Metal density, above).
 - On the PDK's own cell views (revision 0.1.4, whose pin capacitances lie
-  about 7% above the copies that sign-off reads) the block misses setup flat
-  by 0.035 ns at one register of the collect queue
-  (``u_collect.u_bursts.level[5]``), where sign-off's views give +0.165 ns
-  (run r15). A chip signed off on those views sees that path fail.
-- ``fec_top.lef`` carries no antenna values, so the chip's antenna repair
-  does not see the gates and wires behind the block's pins. The kit's antenna
-  deck on the chip's GDS covers them.
+  about 7% above the copies that sign-off reads) the block meets setup flat
+  with +0.458 ns, where sign-off's views give +0.513 ns (run r16).
 - Bursts shorter than two bytes a cycle are decoded at the rates given in
   :doc:`rates`, below the two bytes a cycle of the workload.

@@ -33,6 +33,10 @@ r14    lane    record, PASS          +0.399      0         +0.091  0         0  
 r14    top     record, PASS          +0.165      0         +0.093  0         0      446,727
 r15    lane    release, PASS         +0.399      0         +0.091  0         0      778,338
 r15    top     release, PASS         +0.165      0         +0.093  0         0      446,727
+r16    lane    record, PASS          +0.399      0         +0.091  0         0      778,338
+r16    top     record, PASS          +0.513      0         +0.128  0         0      448,574
+r17    lane    release, PASS         +0.399      0         +0.091  0         0      778,338
+r17    top     release, PASS         +0.513      0         +0.128  0         0      448,574
 =====  ======  ====================  ==========  ========  ======  ========  =====  ============
 
 From r03 on the figures are sign-off's, with extracted parasitics: setup at
@@ -54,11 +58,17 @@ signed off, and its hand-off views. r14 signed off both levels of release
 1.0.1 with ``--record`` in the working build: the lane of release 1.0 with its
 corrected views and its workload run, and the top rebuilt with those views and
 with diodes on the long memory nets. r15 is release 1.0.1, a fresh clone that
-built both levels and then ran sign-off with the release bars.
+built both levels and then ran sign-off with the release bars. r16 signed off
+release 1.0.2 with ``--record`` in the working build: the lane unchanged, the
+top rebuilt with the collect queue's RTL change, the setup target, the diodes
+on free sites and the strap tracks closed to global routing. r17 is release
+1.0.2, a fresh clone that ran ``make signoff`` with the release bars straight
+through, every own check included.
 
 Records: :doc:`r01_first_placement`, :doc:`r02_lane_widened`,
 :doc:`r03_lane_signoff`, :doc:`r04_top_signoff`, :doc:`r05_top_eco_attempt`,
 :doc:`r06_top_calibrated`, :doc:`r07_top_timing_met`,
 :doc:`r08_top_memory_hold`, :doc:`r09_clean_signoff`,
 :doc:`r10_top_lane_clock_pins`, :doc:`r11_clean_signoff`,
-:doc:`r12_clean_signoff`, :doc:`r13_release`, :doc:`r15_release`.
+:doc:`r12_clean_signoff`, :doc:`r13_release`, :doc:`r15_release`,
+:doc:`r17_release`.

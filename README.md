@@ -16,7 +16,7 @@ the logic strip, and the four lanes along the south edge.*
 
 ## Targets and results
 
-Release 1.0.2 is commit 6efcf15. The figures below come from run r17
+Release 1.0.2 is commit d1bdd9e. The figures below come from run r17
 (`runs/r17_release.rst`): a fresh clone of that commit, with `build/` linked
 to an empty folder, built both levels and ran `make -j2 signoff
 SIGNOFF_FLAGS=--release` straight through, then `make handoff`. The release
@@ -78,43 +78,48 @@ mutants at both levels, constraints of both modes, the flow from RTL to GDS at
 both levels with scan chains, clock trees, an ECO stage and routed lane views,
 sign-off of both levels with the release bars, the project's own checks, each
 written and seen to fail on a bad input (four-state reset run, scan shift
-through every chain, flat timing on both sets of cell views, TopMetal2
+through every chain, flat timing on both sets of cell views and in the chip's
+case, TopMetal2
 spacing, clock-pin slew, floorplan and scan targets, feed points, strict
 antenna reading, timing views against their routed levels), and the hand-off
-views (`make handoff`, `doc/integration.rst`, `doc/release.rst`).
+views with antenna figures in both abstracts (`make handoff`,
+`doc/integration.rst`, `doc/release.rst`).
 
-Since release 1.0 (runs r14 and r15, `runs/r15_release.rst`):
+Since release 1.0.1 (runs r16 and r17, `runs/r17_release.rst`):
 
-- the timing views of both levels are written from the routed level with its
-  extracted parasitics and corrected until no figure at any pin is optimistic
-  against the routed level (the lanes' views, one library a corner, and the
-  top's, a late and an early library for each mode and corner); `make handoff`
-  checks both levels' views and shows release 1.0's model failing that check
-  by up to 3.10 ns;
-- the top is rebuilt with the lanes' new views and with a diode below each
-  memory input on a net of 100 µm or more, which the strict antenna reading
-  asked for: its worst ratio is 202.11 (8 gates at 200 or more), against
-  196.27 on release 1.0 and 223.23 on the first rebuild without those diodes;
-- the lane's power comes from a run with the traffic that a lane receives in
-  the top's workload (18.99 mW against 20.53 mW from its latency run);
-- the density of the delivered GDS is measured, and the chip's fill covers the
-  block (`doc/integration.rst`, Metal density).
+- the chip's case, flat timing on the PDK's own cell views with 5% more
+  capacitance for the chip's fill, is an own check in `make signoff` (both
+  modes, setup at slow and hold at fast); on release 1.0.1 it failed by
+  0.234 ns, and it now passes with +0.402 ns;
+- the margin that case takes is measured endpoint by endpoint and derived in
+  `doc/constraints.rst` (Setup margin for the chip): up to 0.50 ns at the
+  top, and up to 0.42 ns in the lanes, whose flat slack leaves them +0.69 ns,
+  so the top's repair at global route and its ECO stage aim at 0.6 ns;
+- the collect queue's burst entries hold the position of their last codeword
+  and its level counter forms both neighbours before retire selects one, so
+  its 8.5 ns path, the worst of release 1.0.1, gains about 1 ns of slack
+  (RTL change f610c03, cycle for cycle the same);
+- the memory and lane diodes take free sites only, and the strict antenna
+  reading has no gate left at a ratio of 200 or more (worst 198.95, against
+  8 gates up to 202.11);
+- the top's global router keeps out of the gaps between the TopMetal1 and
+  TopMetal2 strap pairs, the cause of the detailed router's stalls: its
+  detailed routing now takes 5.5 to 6.3 minutes with its 47 memory diodes
+  (r16, r17, 6 threads), and 8 to 10 minutes with 19 or 230 of them
+  (4 threads);
+- the lane's abstract and `fec_top.lef` carry every signal pin's antenna
+  figures, so the top's antenna repair sees the lanes' gates.
 
 Open and estimated (`doc/release.rst` lists each):
 
-- flat timing on the PDK's own cell views (revision 0.1.4, pin capacitances
-  about 7% above the copies that sign-off reads) misses setup by 0.035 ns at
-  `u_collect.u_bursts.level[5]`, where sign-off's views give +0.165 ns; the
-  diodes on the long memory nets moved cells in the logic strip and took the
-  flow's own setup figure from +0.361 to +0.194 ns; a setup margin in the
-  top's repair or an ECO on that path would close it, and neither was run;
 - the block is more than twice the size that the requirements planned (below);
-- the block is delivered without fill; no extraction here counts the chip's
-  fill, and with every capacitance 5% higher the block misses setup flat by
-  0.034 ns (2% higher still meets it);
+- the block is delivered without fill; the fill budget of 5% is an
+  assumption, as no extraction here counts fill shapes, and on the PDK's views
+  the block keeps setup up to about 14% more capacitance;
+- the top's ECO stage stopped at +0.488 ns of its own figure against its
+  0.6 ns target, on an SRAM read path that resizing cannot shorten;
 - the lane's `rst_n` arc carries the shift mode's latency-free bound, so it is
   1.28 ns pessimistic in the functional mode at slow;
-- `fec_top.lef` carries no antenna values;
 - power comes from simulations without cell delays;
 - the flow's results repeat only at the pinned thread counts (lane 8, top 6).
 
@@ -124,7 +129,9 @@ The RTL was frozen at commit b8c01a6. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. One
 change followed, 8293e2e, which opens every clock gate while its reset is
 low, for the top's gate-level bench that failed at random starts in r11.
-Release 1.0.1 changes no RTL. The outlines at freeze, which the outline target holds
+Release 1.0.1 changes no RTL. Release 1.0.2 has one change, f610c03, for the
+collect queue's setup on the PDK's own cell views in r15 (its commit names the
+report and the cycle comparison). The outlines at freeze, which the outline target holds
 (`doc/floorplan.rst`, Outlines at RTL freeze):
 
 | Level | Die | Core |
@@ -152,7 +159,8 @@ is not committed.
 | `make -j2 signoff` | every level from the RTL to GDS, then `signoff` at both levels and the project's own checks on the final netlists, the lane's sign-off beside the top's build (about 1.5 hours; never run it with `-n`). `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` (not both in one run) |
 | `make handoff` | the hand-off views of `fec_top` into `build/handoff` from the final databases (`doc/integration.rst`, Views), with `handoff-compare` (both levels' timing views against their routed levels, failing on any figure over 1 ps optimistic) and `check-views-fault` (release 1.0's model must fail it) |
 | `make density-report` | the kit's density deck on the top's GDS, reported by layer and rule (the block is delivered without fill) |
-| `make flat-fill-estimate` | flat timing with every capacitance of sign-off's extraction scaled by `FLAT_FILL_SCALE` (default 1.10) |
+| `make check-flat-fill` | the chip's case: flat timing on the PDK's own views with every capacitance of sign-off's extraction scaled by the fill budget `FLAT_FILL_BUDGET` (1.05); a part of `make signoff`, and `check-flat-fill-fault` shows it failing at 3.0 |
+| `make flat-fill-estimate` | flat timing on sign-off's views with every capacitance scaled by `FLAT_FILL_SCALE` (default 1.10) |
 | `make lane-final lane-abstract top-final` | both levels to routed databases and GDS, through the ECO stage (`lane-eco`, `top-eco`); `lane-abstract` writes the lane's corrected views and checks them against the routed lane |
 | `make check-kit` | the withdrawn 2048x64 SRAM must fail to link |
 | `make ring-feeds` | writes sign-off's supply feed points from the top's ring (`check-ring-feeds` compares them) |
