@@ -277,6 +277,14 @@ What was not run
   route stage alone; those layouts were not taken through the ECO or signed
   off.
 - The quarter-limit antenna reading is a one-off measurement, not a check.
+- With the strap tracks closed, 10 short TopMetal1 guides (7 to 86 µm) still
+  lay in strap-pair gaps in a test on r15's placement (19 diodes), and the
+  router's guides-tiles flow can still give a long guide that keeps a marker
+  into iteration 3 a worker of its whole length (one Metal5 worker of
+  1,246 µm took 55 s in the test with 99 diodes).
+- The top's ECO stopped at +0.488 ns of its own figure against its 0.6 ns
+  target; its setup repair found no move on the SRAM read path to
+  ``u_buffer.capture1[2]``, and its hold repair (56 buffers) took 0.02 ns.
 - The density report ran on r16's GDS (a copy of the working build's
   ``final.gds``), not on r17's own: Metal1 26.72%, Metal2 to Metal5 6.89 to
   15.87%, TopMetal1 and TopMetal2 7.76% and 11.56%, 202 window markers (r14:
