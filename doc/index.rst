@@ -21,4 +21,5 @@ margins of both levels, and the integration notes say what the chip needs.
    rates
    integration
    release
+   eco
    design_review

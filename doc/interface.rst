@@ -153,7 +153,7 @@ Bits     Field       Meaning
 =======  ==========  ================================================
 
 A refused write returns the channel as it stands. A read or write of channel
-48 or above is refused. A core reset asserted after the update and before
+48 or above is refused, except a read of channel 63 in release 1.1. A core reset asserted after the update and before
 the response replaces the segment may cancel the command, and the response is
 then cancelled, or done if the command had completed first. A command that arrives while the node sees the core in reset is
 answered cancelled within one ``ring_clk`` cycle and never reaches the core.
@@ -161,6 +161,28 @@ In a refused command of channel 48 or above and in a cancelled command, the
 channel field gives the command's channel and the fields n to configured are
 zero. The host must not shift while the node is busy, because the response
 load takes precedence over a shift.
+
+Release 1.1 answers a read of channel 63 with the discard counts
+(:doc:`specification`, Discard counts). The status is done, n holds the
+discarded-burst count, depth holds the unframed-beat count, and t, trials and
+configured are zero. The counts are read as they stand in the cycle before the
+``clk`` edge at which the read executes, as a channel's fields are, so a step at
+that edge shows in the next read. That edge lies between the update edge and
+the response, and which one it is depends on the phase of the two clocks. A
+write of channel 63, and a read or write of channels 48 to 62, are refused as
+before.
+
+=======  ==========  ==========================
+Bits     Field       Read of channel 63
+=======  ==========  ==========================
+31:30    status      1 (done)
+29:24    channel     63
+23:16    n           discarded-burst count
+15:11    t           0
+10:3     depth       unframed-beat count
+2:1      trials      0
+0        configured  0
+=======  ==========  ==========================
 
 Requests that meet
 ------------------
@@ -178,4 +200,8 @@ Ring reset during a ring command                     Executed whole or not at al
                                                      response is lost
 First beat of a burst while a burst is open          The open burst ends truncated and the new
                                                      one starts at that beat
+Read of channel 63 while a count steps               The response gives the count before or after
+                                                     the step; which one is free
+Core reset during a read of channel 63               Cancelled, or done with the counts as they
+                                                     stood, and both counts cleared
 ===================================================  ============================================

@@ -273,6 +273,29 @@ edge or before sees the old values, and one looked up after it the new ones.
 Which ``clk`` edge that is depends on the phase of the two clocks and is not
 defined.
 
+Discard counts
+--------------
+
+Release 1.1 adds two counts of the traffic that the input stage drops, so that
+the host can see it. Each is 8 bits wide, cleared by the core reset and counts
+modulo 256, so the host takes the difference between two reads. They are read
+over the register ring as channel 63 (:doc:`interface`).
+
+=================  ===========================================================
+Count              Steps by one at
+=================  ===========================================================
+Discarded bursts   the processing edge of the first beat of a discarded burst
+                   (input stage, rule 4)
+Unframed beats     the processing edge of an unframed beat (input stage,
+                   rule 7)
+=================  ===========================================================
+
+A discarded burst is open from the processing edge of its first beat to its
+end (input stage, rule 6), as a burst that takes a slot is, so its later beats
+are dropped without being unframed. A first beat with last = 1 opens and ends
+its burst at one edge. Only one beat is processed at an edge, so the two counts
+never step at the same edge. Neither count changes while a beat waits in P.
+
 Resets
 ------
 
