@@ -189,3 +189,187 @@ Depth 5, back to back                       1.998    1.998         depth5
 Depth 32 (8160 bytes) then depth 4 (1020)   1.491    1.491         shortlong
 Depth 32, back to back, with trials         2.000    2.000         workload
 ==========================================  =======  ============  ==============
+
+Release 1.1 change
+------------------
+
+Before the patch of the discard counts was written, the change request, its
+text in the :doc:`specification` and :doc:`interface`, and the ECO plan were
+read by a reviewer who had no part in them and who did not see the patch. The
+cases below were worked by hand against the request, the text and release
+1.0.2's RTL. Rows of severity none record a case that works, with the reason.
+``fec_top_tb`` counts is the patched top testbench's new test, which runs the
+count cases and then the reset cases on the patched copy (:doc:`eco`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-15
+     - A count steps at the edge at which a read of channel 63 executes. The
+       response takes the value of the cycle before that edge, so the read
+       returns the old count and the next read the new one.
+     - none
+     - The interface states the counts as they stand in the cycle before the
+       executing edge, as a channel's fields are read.
+     - ``fec_top_tb`` counts, reads while the counts step.
+   * - DR-16
+     - Unframed beats can step a count at every ``clk`` edge, and the read
+       executes at an edge anywhere up to 5 ``ring_clk`` cycles after the
+       update, about 25 ``clk`` edges. The first text allowed only the count
+       before or after one step, so a bench written from it would reject a
+       correct design, and it did not say that both fields come from one cycle.
+     - serious
+     - The interface now gives both counts as they stood together in one
+       cycle of that window, which cycle free, and the case is a row of
+       Requests that meet. The model accepts any pair that it held in one cycle
+       of the window and nothing else.
+     - ``fec_top_tb`` counts, at least 8 reads during traffic in which a count
+       steps almost every cycle. A model without the window, or with the
+       window 10 ``ring_clk`` cycles late, fails it.
+   * - DR-17
+     - Both counts stepping at one edge. One beat is processed at an edge, and
+       the two counts need a first beat and a beat with first = 0, so it
+       cannot happen.
+     - none
+     - The bench asserts at every edge that the two counts never step
+       together, and checks a read after both changed.
+     - ``fec_top_tb`` counts. A model in which an unframed beat steps both
+       counts fails the assertion.
+   * - DR-18
+     - A core reset in each cycle of a read of channel 63. Before the
+       executing edge the command is cancelled, after it the response is done
+       or cancelled, and the reset clears both counts and the flag.
+     - none
+     - Covered by the existing rule for a core reset during a ring command.
+     - ``fec_top_tb`` counts, a core reset in each of 73 ``ring_clk`` cycles of
+       a read, then a read that must give zero counts.
+   * - DR-19
+     - A ring reset during a read of channel 63, and a ring reset alone in
+       traffic. The counts live in the core domain and keep stepping. A read
+       changes nothing, so executed whole or not at all holds either way.
+     - none
+     - The specification names the core reset as the counts' only clear.
+     - ``fec_top_tb`` counts, a ring reset in each cycle of a read and in
+       traffic. A model whose ring reset clears the counts fails it.
+   * - DR-20
+     - Each count wraps from 255 to 0. A host's difference of two reads is
+       exact only while fewer than 256 steps fall between them, and unframed
+       beats at one a cycle give 256 steps in 2.5 µs.
+     - none
+     - The width is the request's. The specification states the limit.
+     - ``fec_top_tb`` counts, each count taken through the wrap with reads.
+   * - DR-21
+     - A discarded burst ended by the next first beat (configured channel: the
+       flag clears and a slot opens; unconfigured: the count steps again), and
+       a one-beat discarded burst, after which a beat with first = 0 is
+       unframed.
+     - none
+     - Follows rules 4, 6 and 7 of the input stage and the Discard counts
+       section.
+     - ``fec_top_tb`` counts, each sequence. A model that counts the later
+       beats of a discarded burst as unframed fails it.
+   * - DR-22
+     - A core reset in the middle of a discarded burst or of a kept one. The
+       reset clears the flag and the open burst, so the tail that still
+       arrives after release is unframed and counted.
+     - none
+     - Rule 7 applies, since no burst is open after the reset.
+     - ``fec_top_tb`` counts, a reset of each kind in mid traffic.
+   * - DR-23
+     - A discarded first beat waits in P while no slot is free. Its lookup and
+       its step come at its processing edge, and a read during the wait gives
+       the count without it.
+     - none
+     - The Discard counts section states that neither count changes while a
+       beat waits in P.
+     - ``fec_top_tb`` counts, a discarded first beat held behind two full
+       slots with a read during the wait.
+   * - DR-24
+     - A ring write configures a channel at the edge at which a first beat of
+       that channel is looked up. The row on such a write spoke only of the
+       burst's values. A design that decided the count from a later lookup
+       than the slot could both decode the burst and count it.
+     - minor
+     - A row of Requests that meet says that a burst that takes the values
+       before the write is discarded and counted, and one that takes them
+       after is decoded and not counted. The RTL decides both from one lookup.
+     - Not covered by a run: no bench case moves a write across the lookup
+       edge.
+   * - DR-25
+     - A new flop put in a chain next to the nearest register could land
+       after the first stage of a synchronizer, which the crossings check
+       fails, or at a chain's end, ahead of the lockup latch into a lane.
+     - serious
+     - The ECO stage never inserts after or before a synchronizer stage, and
+       never at a chain's end.
+     - Sign-off of ``fec_top_eco1`` (crossings) and the scan shift run on the
+       ECO's netlist.
+   * - DR-26
+     - The scan shift run reads chain lengths from the top's stitching
+       report, which the ECO does not rewrite, so it would expect the old
+       length on the chain that takes the new flops.
+     - minor
+     - The ECO stage writes its own chain listing and lengths, which the shift
+       run on the ECO reads. All 17 flops go into one chain, as the request
+       asks, so that chain is 17 flops longer than the others.
+     - Scan shift run on the ECO's netlist, every chain.
+   * - DR-27
+     - The plan cut each changed register's cone where a net of the patched
+       netlist matched a net of the frozen one by name or structure. Only
+       register names survive synthesis, and ABC maps the two releases
+       differently: a structural match found 1,135 changed register inputs
+       where 34 registers change, and a cut at registers alone copied 923
+       cells and 729 mm of wire, whose global routing did not converge.
+     - serious
+     - The cut is found by random simulation of the patched and the routed
+       netlists with equal values at every register, macro and port, and
+       sign-off's equivalence check proves the result. The cones then need
+       139 new cells.
+     - Sign-off of ``fec_top_eco1`` (equivalence with the patched netlist, and
+       with the patched RTL).
+   * - DR-28
+     - A new flop joined to a leaf behind a clock gate (the configuration's
+       channel entries, the burst queue) is clocked only when that gate
+       opens, so its count stops.
+     - serious
+     - Only leaves and branches reached from ``clk`` through buffers alone are
+       used.
+     - The ECO stage's report lists each new flop's leaf, and sign-off's
+       equivalence check compares clocks by source and edge.
+   * - DR-29
+     - The tree's leaves are built to the fanout limit of 8, so the leaves
+       within reach may have no room, and the plan had no way on. A leaf that
+       gains a sink also delays its other sinks.
+     - minor
+     - Where no ungated leaf within 60 µm has room, the flops get new leaf
+       buffers, up to 8 flops each, hung from a net that already drives leaves.
+       No existing leaf gains a sink then.
+     - Clock-pin slew check and sign-off's clock and port checks on the ECO's
+       layout.
+   * - DR-30
+     - The plan repaired setup only, while the new scan hops and the new
+       flops' reset pins are the likeliest hold misses at fast.
+     - minor
+     - The repair stage measures setup and hold at slow and fast on the ECO's
+       endpoints, on the ECO's own extraction, and repairs either.
+     - The repair stage's report and sign-off's timing in both modes.
+   * - DR-31
+     - Sign-off's frozen check counts every removed cell and every added
+       clock sink, so the new flops and every swept cell would fail it.
+     - minor
+     - The ``except`` list is written from the ECO stage's own lists, and a
+       check fails when the committed list differs from them.
+     - ``make check-eco1-frozen`` and sign-off of ``fec_top_eco1`` (frozen).
+   * - DR-32
+     - A sweep of cells without a load would also remove fill and antenna
+       diodes, which drive nothing by design.
+     - minor
+     - The sweep removes only cells with an output, and fill is taken out and
+       put back whole.
+     - Sign-off of ``fec_top_eco1`` (antenna, frozen, DRC).

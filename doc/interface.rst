@@ -168,9 +168,12 @@ discarded-burst count, depth holds the unframed-beat count, and t, trials and
 configured are zero. The counts are read as they stand in the cycle before the
 ``clk`` edge at which the read executes, as a channel's fields are, so a step at
 that edge shows in the next read. That edge lies between the update edge and
-the response, and which one it is depends on the phase of the two clocks. A
-write of channel 63, and a read or write of channels 48 to 62, are refused as
-before.
+the response, and which one it is depends on the phase of the two clocks. The
+response therefore gives both counts as they stood together in one ``clk``
+cycle of that window, which can span about 25 ``clk`` cycles, and a later read
+gives a later cycle. A count that steps within the window may be read at any
+of its values there. A write of channel 63, and a read or write of channels 48
+to 62, are refused as before.
 
 =======  ==========  ==========================
 Bits     Field       Read of channel 63
@@ -200,8 +203,12 @@ Ring reset during a ring command                     Executed whole or not at al
                                                      response is lost
 First beat of a burst while a burst is open          The open burst ends truncated and the new
                                                      one starts at that beat
-Read of channel 63 while a count steps               The response gives the count before or after
-                                                     the step; which one is free
+Read of channel 63 while the counts step            Both counts as they stood in one cycle
+                                                     between the update edge and the response;
+                                                     which cycle is free
+First beat looked up as a ring write configures      A burst that takes the values before the write
+its channel                                          is discarded and counted, one that takes them
+                                                     after is decoded and not counted
 Core reset during a read of channel 63               Cancelled, or done with the counts as they
                                                      stood, and both counts cleared
 ===================================================  ============================================

@@ -295,6 +295,9 @@ end (input stage, rule 6), as a burst that takes a slot is, so its later beats
 are dropped without being unframed. A first beat with last = 1 opens and ends
 its burst at one edge. Only one beat is processed at an edge, so the two counts
 never step at the same edge. Neither count changes while a beat waits in P.
+The difference of two reads is exact only while fewer than 256 steps fall
+between them. Unframed beats can arrive at one a cycle, which gives 256 steps
+in 2.5 µs.
 
 Resets
 ------

@@ -99,11 +99,14 @@ check-flat-faults: flat-placed-views
 # $(1) folder, $(2) scale. Writes sign-off's SPEF of both levels at both
 # corners with every capacitance scaled, through the SPEF's C_UNIT.
 FLAT_FILL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+FLAT_SIGNOFF_LANE ?= fec_lane
+FLAT_SIGNOFF_TOP ?= fec_top
 define flat_scaled_spef
 	@for level in lane top; do \
 	    mkdir -p $(1)/$$level; \
+	    run=$$(test $$level = lane && echo $(FLAT_SIGNOFF_LANE) || echo $(FLAT_SIGNOFF_TOP)); \
 	    for corner in $(FLAT_FILL_CORNERS); do \
-	        source=build/signoff/fec_$$level/parasitics/$$corner.spef; \
+	        source=build/signoff/$$run/parasitics/$$corner.spef; \
 	        test -s $$source || { echo "FAIL missing: $$source"; exit 1; }; \
 	        awk -v scale=$(2) '!done && /^\*C_UNIT [0-9.]+ [FP]F$$/ { $$2 = $$2 * scale; done = 1 } { print } \
 	            END { exit !done }' $$source > $(1)/$$level/$$corner.spef \
