@@ -97,6 +97,10 @@ $(ECO1_TOP)/eco_change.tcl: $(ECO1_TOP)/1_synth.v $(TOP)/final.v $(LANE)/fec_lan
 	    --output $@ --report $(ECO1_TOP)/reports/eco_change.txt
 	@grep -v "^cells \|^new \|^changed " $(ECO1_TOP)/reports/eco_change.txt
 
+# The top's chains as its stitching stage wrote them
+$(TOP)/reports/scan_chains.txt: $(TOP)/3_stitch.odb
+	@test -f $@
+
 # Netlist change, placement, clock, scan and routing on the release's database
 $(ECO1_TOP)/5_route.odb: $(ECO1_TOP)/eco_change.tcl $(TOP)/final.odb $(TOP)/reports/scan_chains.txt \
         $(LANE_VIEWS) $(ECO1_STAMPS)/route.sha256
