@@ -299,8 +299,15 @@ count cases and then the reset cases on the patched copy (:doc:`eco`).
      - A row of Requests that meet says that a burst that takes the values
        before the write is discarded and counted, and one that takes them
        after is decoded and not counted. The RTL decides both from one lookup.
-     - Not covered by a run: no bench case moves a write across the lookup
-       edge.
+     - ``fec_top_tb`` counts, a write that configures a channel with its
+       executing edge moved across the lookup of a first beat of that channel,
+       one ``clk`` edge a position from 2 edges before to 3 after: 3 bursts
+       discarded and counted, 3 decoded and not counted, never both or neither.
+       The bench first measures the design's executing edge with a read of 63
+       against unframed beats (5 ``clk`` edges after the update edge) and hands
+       it to the model, since the specification leaves that edge free in its
+       window. A design that counts from the lookup one edge after the one
+       that decides the slot fails it.
    * - DR-25
      - A new flop put in a chain next to the nearest register could land
        after the first stage of a synchronizer, which the crossings check

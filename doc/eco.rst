@@ -25,9 +25,17 @@ File               Change
 ``fec_top.v``      the counts wired from the input stage to the configuration
 =================  =========================================================
 
-The model and the top testbench get the counts and one more test, ``counts``
-(below). ``eco/fec_top_eco1.design.json`` is the design description of the
-patched copy, which the ECO's sign-off configuration reads.
+The model and the top testbench get the counts and one more test, ``counts``,
+which works through the cases of the review (:doc:`design_review`, Release 1.1
+change) against the patched model, cycle for cycle. The specification leaves
+the edge at which a ring command executes free within its window, and the
+model executes at an age of its own. For the case of a write that configures
+a channel as a first beat of that channel is looked up, the bench measures the
+design's executing edge at the ports, with a read of channel 63 while
+unframed beats step the count at every edge, and hands it to the model
+(``adopt_execute_edges``), as it adopts the other outcomes that the
+specification leaves open. ``eco/fec_top_eco1.design.json`` is the design
+description of the patched copy, which the ECO's sign-off configuration reads.
 
 In the netlist the patch gives 17 new registers (two 8-bit counts and the
 flag) and 17 response registers whose next state changes: the bit that refuses

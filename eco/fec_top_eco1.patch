@@ -74,7 +74,13 @@ diff -ruN a/model/fec_model.sv b/model/fec_model.sv
          update_outputs();
      endtask
  
-@@ -673,6 +711,7 @@
+@@ -669,10 +707,12 @@
+ 
+     // Register ring: segment and command
+     // The crossing delay is the design's own within the 5-cycle answer, so these ages only place the
+-    // model's execution inside that window. The bench never looks up a channel while its write is in flight.
++    // model's execution inside that window. The bench looks up a channel while its write is in flight only
++    // after it has measured the design's executing edge and handed it in (adopt_execute_edges).
      localparam int RING_REQUEST_AGE = 2;
      localparam int RING_RESPONSE_AGE = 4;
      localparam int RING_IDLE_AGE = 6;
@@ -82,7 +88,16 @@ diff -ruN a/model/fec_model.sv b/model/fec_model.sv
  
      logic [31:0] ring_segment;
      logic        ring_sync1;
-@@ -699,6 +738,13 @@
+@@ -688,6 +728,8 @@
+     bit          ring_executed;
+     bit          ring_cancel;
+     logic [31:0] ring_response;
++    int          ring_execute_edges;
++    longint      ring_update_edge;
+ 
+     // Outcomes that the specification leaves open, which the bench may adopt
+     bit          alternate_valid;
+@@ -699,6 +741,13 @@
      int          ambiguous_channel;
      channel_t    ambiguous_value;
  
@@ -96,7 +111,7 @@ diff -ruN a/model/fec_model.sv b/model/fec_model.sv
      function automatic logic [31:0] ring_word(input logic [1:0] status, input int channel, input channel_t value);
          return {status, 6'(channel), value.n, value.t, value.depth, value.trials, value.configured};
      endfunction
-@@ -731,11 +777,22 @@
+@@ -731,11 +780,22 @@
          return value;
      endfunction
  
@@ -119,8 +134,12 @@ diff -ruN a/model/fec_model.sv b/model/fec_model.sv
          if (channel >= CHANNELS) begin
              return ring_word(2'd2, channel, '0);
          end
-@@ -820,6 +877,9 @@
-             if (ring_age == RING_REQUEST_AGE) begin
+@@ -817,9 +877,12 @@
+     task automatic ring_step();
+         if (ring_busy) begin
+             ring_age++;
+-            if (ring_age == RING_REQUEST_AGE) begin
++            if (ring_age == RING_REQUEST_AGE && ring_execute_edges == 0) begin
                  ring_request = 1'b1;
              end
 +            if (ring_age == RING_ANSWER_LIMIT) begin
@@ -129,7 +148,14 @@ diff -ruN a/model/fec_model.sv b/model/fec_model.sv
              if (ring_age == RING_RESPONSE_AGE) begin
                  if (!ring_executed) begin
                      ring_response = cancelled_word(ring_command);
-@@ -842,24 +902,57 @@
+@@ -836,30 +899,70 @@
+             ring_age = 0;
+             ring_command = ring_segment;
+             ring_update_time = $realtime;
++            ring_update_edge = edge_count;
+             ring_old_value = (int'(ring_segment[29:24]) < CHANNELS) ? config_table[int'(ring_segment[29:24])] : channel_t'('0);
+             ring_request = 1'b0;
+             ring_executed = 1'b0;
              ring_cancel = !core_active();
              alternate_valid = 1'b0;
              alternate_sets = 1'b0;
@@ -164,6 +190,12 @@ diff -ruN a/model/fec_model.sv b/model/fec_model.sv
 +        return held;
 +    endfunction
 +
++    // Executing edge as clk edges after the update edge, which the bench measures on a read of 63.
++    // Zero returns to the model's own ages.
++    function automatic void adopt_execute_edges(input int edges);
++        ring_execute_edges = edges;
++    endfunction
++
      // The bench hands in every response it shifts out. An open outcome is adopted when the design chose it.
      function automatic bit ring_check(input logic [31:0] expected, input logic [31:0] observed);
          bit matched;
@@ -192,7 +224,7 @@ diff -ruN a/model/fec_model.sv b/model/fec_model.sv
          return matched;
      endfunction
  
-@@ -899,6 +992,7 @@
+@@ -899,6 +1002,7 @@
          ring_executed = 1'b1;
          alternate_valid = 1'b0;
          alternate_sets = 1'b0;
@@ -200,7 +232,7 @@ diff -ruN a/model/fec_model.sv b/model/fec_model.sv
      end
  
      assign ring_so = ring_segment[31];
-@@ -906,6 +1000,9 @@
+@@ -906,6 +1010,9 @@
      // Core clock domain
      always @(posedge clk) begin
          edge_count++;
@@ -210,15 +242,18 @@ diff -ruN a/model/fec_model.sv b/model/fec_model.sv
          // The lanes take the synchronized reset, which rises just after the edge that releases the core
          lane_reset_n = core_active();
          if (!rst_n) begin
-@@ -924,6 +1021,7 @@
+@@ -924,6 +1031,10 @@
          if (ring_request && !ring_executed) begin
              ring_execute();
          end
++        if (ring_busy && !ring_executed && ring_execute_edges > 0 && edge_count == ring_update_edge + ring_execute_edges) begin
++            ring_execute();
++        end
 +        record_counts();
          update_outputs();
      end
  
-@@ -935,6 +1033,9 @@
+@@ -935,6 +1046,9 @@
          if (ring_busy && !ring_executed) begin
              ring_cancel = 1'b1;
          end
@@ -228,7 +263,12 @@ diff -ruN a/model/fec_model.sv b/model/fec_model.sv
          ambiguous_valid = 1'b0;
          core_reset();
      end
-@@ -963,6 +1064,8 @@
+@@ -960,9 +1074,13 @@
+         ring_executed = 1'b1;
+         ring_cancel = 1'b0;
+         ring_response = 32'd0;
++        ring_execute_edges = 0;
++        ring_update_edge = 0;
          alternate_valid = 1'b0;
          alternate_sets = 1'b0;
          ambiguous_valid = 1'b0;
@@ -439,7 +479,7 @@ diff -ruN a/tb/fec_top_tb.sv b/tb/fec_top_tb.sv
          end
      endtask
  
-@@ -1500,6 +1539,284 @@
+@@ -1500,6 +1539,422 @@
          end
      endtask
  
@@ -721,10 +761,148 @@ diff -ruN a/tb/fec_top_tb.sv b/tb/fec_top_tb.sv
 +        end
 +    endtask
 +
++    // Ring writes that configure a channel as its first beat is looked up
++    longint update_cycle;
++
++    task automatic catch_update();
++        @(posedge ring_clk iff (ring_update && !ring_shift));
++        update_cycle = cycle;
++    endtask
++
++    // A read of 63 while unframed beats are processed at every edge shows the edge at which it executed.
++    // The model then executes every command that many clk edges after its update edge.
++    task automatic measure_execute_edges(output int edges, output logic [31:0] counts);
++        localparam int SPAN = 240;
++        logic [31:0] earlier;
++        logic [31:0] response;
++        longint first_processed;
++        longint last_processed;
++        int stepped;
++
++        wait_drained();
++        ring_read(63, earlier);
++        fork
++            ring_read(63, response);
++            catch_update();
++            begin
++                send_unframed(SPAN);
++                for (int i = 0; i < SPAN; i++) begin
++                    @(posedge clk iff (dmd_valid && dut_dmd_ready));
++                    last_processed = cycle + 2;
++                    if (i == 0) begin
++                        first_processed = last_processed;
++                    end
++                end
++            end
++        join
++        wait_counted();
++        ring_read(63, counts);
++
++        stepped = int'(8'(response[10:3] - earlier[10:3]));
++        edges = int'(first_processed + stepped - update_cycle);
++        if (last_processed - first_processed != SPAN - 1 || counts[10:3] != 8'(earlier[10:3] + SPAN)) begin
++            failure($sformatf("unframed beats were not processed one an edge (%0d edges for %0d)",
++                              last_processed - first_processed + 1, SPAN));
++        end
++        if (response[23:16] != earlier[23:16] || stepped == 0 || stepped >= SPAN) begin
++            failure($sformatf("read of 63 against unframed beats: %h before, %h at the read", earlier, response));
++        end
++        if (edges < 1 || real'(edges) * clk_period > 5.0 * RING_PERIOD) begin
++            failure($sformatf("read of 63 executed %0d clk edges after its update edge", edges));
++        end
++    endtask
++
++    // One position: the burst's first beat is processed offset edges after the write's executing edge
++    task automatic lookup_position(input int channel, input int offset, input int edges, inout logic [31:0] counts,
++                                   inout int decoded, inout int discarded);
++        localparam int N = 20;
++        localparam int T = 2;
++        logic [31:0] response;
++        logic [31:0] later;
++        int checked;
++        int gap;
++        bit was_decoded;
++        bit was_counted;
++
++        wait_drained();
++        checked = codewords_checked;
++        fork
++            ring_write(channel, N, T, 1, 0, response);
++            begin
++                // The burst waits in the source until the update edge fixes its gap
++                @(posedge ring_update);
++                send_burst(channel, 90 + offset, N, T, 1, MIX_RANDOM, WHOLE, 0);
++                source[0].gap = 1000;
++                catch_update();
++                @(posedge clk);
++                #1;
++                gap = int'(update_cycle) + edges + offset - int'(cycle) - 2;
++                if (gap < 0) begin
++                    failure($sformatf("lookup %0d edges after the write cannot be placed", offset));
++                    gap = 0;
++                end
++                source[0].gap = gap;
++                @(posedge clk iff (dmd_valid && dut_dmd_ready));
++                if (cycle + 2 != update_cycle + edges + offset) begin
++                    failure($sformatf("lookup placed at edge %0d, expected %0d", cycle + 2, update_cycle + edges + offset));
++                end
++            end
++        join
++        wait_drained();
++        ring_read(63, later);
++
++        if (response != ring_value_word(1, channel, N, T, 1, 0, 1'b1)) begin
++            failure($sformatf("write of channel %0d across a lookup answered %h", channel, response));
++        end
++        was_decoded = codewords_checked != checked;
++        was_counted = later[23:16] != counts[23:16];
++        if (later[10:3] != counts[10:3] || 8'(later[23:16] - counts[23:16]) > 8'd1 || codewords_checked - checked > 1) begin
++            failure($sformatf("lookup %0d edges after the write: counts %h to %h, %0d codewords",
++                              offset, counts, later, codewords_checked - checked));
++        end
++        if (was_decoded == was_counted) begin
++            failure($sformatf("lookup %0d edges after the write: burst %s and %s", offset,
++                              was_decoded ? "decoded" : "not decoded", was_counted ? "counted" : "not counted"));
++        end
++        if (was_decoded != (offset > 0)) begin
++            failure($sformatf("lookup %0d edges after the write took the values %s it", offset, was_decoded ? "after" : "before"));
++        end
++        decoded += int'(was_decoded);
++        discarded += int'(was_counted);
++
++        channel_configured[channel] = 1'b1;
++        seen_discarded = int'(later[23:16]);
++        seen_unframed = int'(later[10:3]);
++        counts = later;
++    endtask
++
++    // Lookups from two edges before the executing edge to three after it, a fresh channel at each
++    task automatic run_counts_lookup();
++        logic [31:0] counts;
++        int edges;
++        int decoded;
++        int discarded;
++
++        core_reset_pulse();
++        measure_execute_edges(edges, counts);
++        model.adopt_execute_edges(edges);
++        decoded = 0;
++        discarded = 0;
++        for (int offset = -2; offset <= 3; offset++) begin
++            lookup_position(22 + offset, offset, edges, counts, decoded, discarded);
++        end
++        model.adopt_execute_edges(0);
++        if (decoded == 0 || discarded == 0) begin
++            failure($sformatf("lookups across the write: %0d decoded and %0d discarded", decoded, discarded));
++        end
++        $display("lookups across a configuring write, %0d clk edges after its update: %0d discarded, %0d decoded",
++                 edges, discarded, decoded);
++    endtask
++
      // Main
      initial begin
          if (!$value$plusargs("period_ns=%f", clk_period)) begin
-@@ -1538,6 +1855,13 @@
+@@ -1538,6 +1993,13 @@
          final_outcome = -1;
          final_pass = -1;
          final_passes = -1;
@@ -738,13 +916,14 @@ diff -ruN a/tb/fec_top_tb.sv b/tb/fec_top_tb.sv
          compare_enable = 1'b0;
          dmd_valid = 1'b0;
          dmd_data = 40'd0;
-@@ -1575,6 +1899,10 @@
+@@ -1575,6 +2037,11 @@
              "shortlong": run_shortlong();
              "dr1": run_dr1();
              "lengths": run_lengths();
 +            "counts": begin
 +                run_counts();
 +                run_counts_resets();
++                run_counts_lookup();
 +            end
              default: failure({"unknown test ", test_name});
          endcase
