@@ -291,8 +291,10 @@ signoff-layout-checks: $(LANE)/final.gds $(TOP)/final.gds
 signoff-parasitic-checks: signoff-top
 	$(call signoff_checks,parasitic_checks,$(SIGNOFF_PARASITIC_CHECKS))
 
-signoff: signoff-lane signoff-top signoff-layout-checks signoff-parasitic-checks \
-        signoff-eco1 signoff-eco1-layout-checks signoff-eco1-parasitic-checks
+# The ECO's stages and sign-off are the longest chain, so make -j2 starts them
+# as soon as the top is routed, beside the top's own sign-off
+signoff: signoff-lane signoff-eco1 signoff-top signoff-eco1-parasitic-checks signoff-parasitic-checks \
+        signoff-eco1-layout-checks signoff-layout-checks
 	@status=0; \
 	for part in $(SIGNOFF_PARTS); do \
 	    result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); \

@@ -303,6 +303,18 @@ meets a burst in flight, are given in :doc:`interface` (Register ring). The
 node's commands cross into ``clk`` through two-flop synchronizers in both
 directions, so the two clocks need no phase relation.
 
+Release 1.1 adds one read. A read of channel 63 returns two 8-bit counts of
+the traffic that the block drops, with status done: the bursts discarded at
+their first beat (channel 48 or above, or unconfigured) in the n field
+(bits 23:16) and the unframed beats in the depth field (bits 10:3). The other
+fields read zero. Both counts are cleared by the core reset only and wrap at
+256, so the host takes the difference of two reads and must read at least
+once in every 256 steps (2.5 µs of unframed beats at one a cycle). A write of
+channel 63 and any command to channels 48 to 62 are refused, as in release
+1.0.2. :doc:`interface` (Register ring) gives the response and the cases
+that meet a read, and :doc:`specification` (Discard counts) when each count
+steps.
+
 Port budgets
 ------------
 
