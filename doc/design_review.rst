@@ -380,3 +380,12 @@ count cases and then the reset cases on the patched copy (:doc:`eco`).
      - The sweep removes only cells with an output, and fill is taken out and
        put back whole.
      - Sign-off of ``fec_top_eco1`` (antenna, frozen, DRC).
+
+The first build of the stage (run r18) showed one more fault of the same kind,
+which the reviewer's cases did not reach. The sweep also removed the clock
+tree's 79 dummy loads and one span buffer, which drive nothing by design, and
+the frozen table excepted them with the cells of the old cones, so sign-off
+passed. It was found by comparing the clock pins of the two tops in the
+clock-pin slew check's listings (6,799 in release 1.0.2, 6,660 in the ECO).
+The sweep now leaves every cell that drove nothing before the change, and the
+frozen table lists the removed cells again (``runs/r19_release.rst``).

@@ -68,8 +68,10 @@ there unchanged.
    wrong.
 4. ``flow/fec_top_eco1.tcl`` adds the new cells to the routed database, moves
    the changed registers' data inputs to their new cones, and removes the cells
-   that are left without a load, over and over until none is left. Fill comes
-   out first and goes back in the final stage.
+   that the change leaves without a load, over and over until none is left.
+   Cells that drove nothing before the change stay, above all the clock
+   tree's 79 dummy loads (``clkload*``), which balance its branches. Fill
+   comes out first and goes back in the final stage.
 5. Each new cell starts at the mean of the cells that it connects to and is
    legalized on free sites with every start cell locked.
 6. Each new register joins an ungated leaf of the ``clk`` tree within the

@@ -79,6 +79,33 @@ proc eco_net {reference} {
     return $net
 }
 
+# Cells that drive nothing in the release
+# The clock tree's dummy loads (clkload*) balance its branches and drive
+# nothing by design, so the sweep below must leave them, and anything else
+# that was already without a load, as the release has them.
+proc output_loads {inst} {
+    set outputs 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr outputs
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            }
+        }
+    }
+    return [list $outputs $loads]
+}
+set unloaded_start [dict create]
+foreach inst [$block getInsts] {
+    lassign [output_loads $inst] outputs loads
+    if {$outputs > 0 && $loads == 0} {
+        dict set unloaded_start [$inst getName] 1
+    }
+}
+puts "eco: [dict size $unloaded_start] cells of the release drive nothing and are kept"
+
 # Registers are their scan twins, as every flop of the top is
 set new_cells {}
 foreach entry $eco_registers {
@@ -118,8 +145,9 @@ foreach inst [$block getInsts] {
 }
 
 # Dead logic
-# Cells whose outputs drive nothing are removed, until none is left. Fill,
-# tap, antenna diodes and cells without an output stay.
+# Cells whose outputs the change left without a load are removed, until none
+# is left. Fill, tap, antenna diodes, cells without an output and the cells
+# that drove nothing before the change stay.
 set removed_cells {}
 set empty_nets 0
 set sweep 1
@@ -127,22 +155,18 @@ while {$sweep} {
     set sweep 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ne "CORE"} {
+        if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $unloaded_start [$inst getName]]} {
             continue
         }
-        set outputs 0
-        set loads 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                incr outputs
-                set net [$iterm getNet]
-                if {$net ne "NULL"} {
-                    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-                }
-            }
-        }
+        lassign [output_loads $inst] outputs loads
         if {$outputs == 0 || $loads > 0 || [string match sg13g2_s*df* [$master getName]]} {
             continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                error "the sweep would remove [$inst getName], a cell of the clock tree on [$net getName]"
+            }
         }
         lappend removed_cells [$inst getName]
         set nets [lsort -unique [lmap iterm [$inst getITerms] {$iterm getNet}]]

@@ -40,16 +40,16 @@ fec_top_eco1,bench_bytes_per_cycle_depth5,1.998
 fec_top_eco1,bench_bytes_per_cycle_depth5_trials,1.73
 fec_top_eco1,bench_bytes_per_cycle_shortlong,1.491
 fec_top_eco1,bench_bytes_per_cycle_shortlong_trials,1.295
-fec_top_eco1,cell_area_um2,450363
+fec_top_eco1,cell_area_um2,451190
 fec_top_eco1,core_area_um2,8.24677e+06
 fec_top_eco1,die_area_um2,8.56512e+06
 fec_top_eco1,excepted_endpoints,4818
 fec_top_eco1,exceptions,16
-fec_top_eco1,hold_slack_ns,0.114872
+fec_top_eco1,hold_slack_ns,0.126447
 fec_top_eco1,max_delays_ns,9.76562
 fec_top_eco1,period_ns,9.76562
-fec_top_eco1,power_mw,102.85
-fec_top_eco1,setup_slack_ns,0.497009
+fec_top_eco1,power_mw,103.017
+fec_top_eco1,setup_slack_ns,0.515
 fec_top_eco1,synth_cells,15766
 fec_top_eco1,timed_endpoints,18371
-fec_top_eco1,wire_length_um,2.02057e+06
+fec_top_eco1,wire_length_um,2.0221e+06

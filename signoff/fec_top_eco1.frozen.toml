@@ -2,7 +2,7 @@
 [frozen]
 start = "build/fec_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "The ECO adds 17 registers, which join the clock tree as new sinks, and 2 leaf buffers that clock them, and it removes the 142 cells of the old next-state logic of the changed response registers, which its new cones leave without a load. The lists are the ECO stage's own."
+reason = "The ECO adds 17 registers, which join the clock tree as new sinks, and 2 leaf buffers that clock them, and it removes the 62 cells of the old next-state logic of the changed response registers, which its new cones leave without a load. The lists are the ECO stage's own."
 except = [
     "discarded_count\\[0\\]$_DFFE_PN0P_",
     "discarded_count\\[1\\]$_DFFE_PN0P_",
@@ -81,86 +81,6 @@ except = [
     "_21620_",
     "_21621_",
     "_21622_",
-    "clkload0",
-    "clkload1",
-    "clkload10",
-    "clkload11",
-    "clkload12",
-    "clkload13",
-    "clkload14",
-    "clkload15",
-    "clkload16",
-    "clkload17",
-    "clkload18",
-    "clkload19",
-    "clkload2",
-    "clkload20",
-    "clkload21",
-    "clkload22",
-    "clkload23",
-    "clkload24",
-    "clkload25",
-    "clkload26",
-    "clkload27",
-    "clkload28",
-    "clkload29",
-    "clkload3",
-    "clkload30",
-    "clkload31",
-    "clkload32",
-    "clkload33",
-    "clkload34",
-    "clkload35",
-    "clkload36",
-    "clkload37",
-    "clkload38",
-    "clkload39",
-    "clkload4",
-    "clkload40",
-    "clkload41",
-    "clkload42",
-    "clkload43",
-    "clkload44",
-    "clkload45",
-    "clkload46",
-    "clkload47",
-    "clkload48",
-    "clkload49",
-    "clkload5",
-    "clkload50",
-    "clkload51",
-    "clkload52",
-    "clkload53",
-    "clkload54",
-    "clkload55",
-    "clkload56",
-    "clkload57",
-    "clkload58",
-    "clkload59",
-    "clkload6",
-    "clkload60",
-    "clkload61",
-    "clkload62",
-    "clkload63",
-    "clkload64",
-    "clkload65",
-    "clkload66",
-    "clkload67",
-    "clkload68",
-    "clkload69",
-    "clkload7",
-    "clkload70",
-    "clkload71",
-    "clkload72",
-    "clkload73",
-    "clkload74",
-    "clkload75",
-    "clkload76",
-    "clkload77",
-    "clkload78",
-    "clkload8",
-    "clkload9",
-    "clkspan_10513300",
     "place10281",
     "place10285",
     "place10286",
