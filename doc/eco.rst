@@ -107,7 +107,9 @@ registers, 156 in all (``make eco1-change``, report ``eco_change.txt``). The
 stage adds to them at most three clock leaf buffers (17 registers, 8 a leaf),
 the buffers with which the repairs drive the new nets, and any diode of the
 final stage's antenna rounds. We bound ``cells_added`` at twice the cones'
-size, 312 cells, in the ECO's sign-off goals. The cells that the stage removes
+size, 312 cells, in the ECO's sign-off goals. In run r18 the stage added 197 cells (the
+156, 2 clock leaf buffers and 39 repair buffers) and 7 antenna diodes, and
+removed 62 (``runs/r19_release.rst``). The cells that the stage removes
 are the parts of the response registers' old cones that nothing else uses.
 
 The stage has its own sign-off configuration, ``signoff/fec_top_eco1.toml``,

@@ -11,7 +11,10 @@ Views
 -----
 
 ``make handoff`` builds every view into ``build/handoff`` from the final
-databases of both levels and the installed tools, and checks each one.
+databases of both levels and the installed tools, and checks each one. For
+release 1.1 the top's views come from the ECO's database
+(``build/fec_top_eco1/build/fec_top``, :doc:`eco`) and the lane's are release
+1.0.2's.
 
 =========  ====================================================================
 View       Contents
@@ -139,7 +142,9 @@ release 1.0). Release 1.0.2 keeps them: its hand-off LEF (run r16) gives the
 same outline, pins and ring pins as release 1.0.1's once the antenna figures
 are set aside, and differs otherwise only in three more TopMetal1
 obstructions outside the ring (a wire of ``scan_in[1]`` and its two vias at
-x = 0.82 to 2.46 µm, y = 1,511.18 to 1,527.10 µm).
+x = 0.82 to 2.46 µm, y = 1,511.18 to 1,527.10 µm). Release 1.1's hand-off LEF
+(run r18) is byte for byte the one that the same script writes from release
+1.0.2's routed top, antenna figures included.
 
 The 111 pins on the north edge stand on Metal4 at a pitch of 1.44 µm, with
 their centres at y = 2,093.62 µm. They form one row from x = 1,966.08 to
@@ -366,8 +371,14 @@ At 102.4 MHz this leaves the demodulator 4.4 ns after the clock edge to drive
 its beat to the block's pins, and gives the MAC 4.9 ns from the block's pins to
 its own registers.
 
-The block meets every budget. Its own timing at the pins, flat through the
-lanes on run r16, counts from the clock edge at the ``clk`` or ``ring_clk``
+The block meets every budget. Release 1.1's figures at the pins differ from
+release 1.0.2's by at most 42 ps at a functional port (the minimum
+clock-to-output of ``dmd_ready`` at slow) and 149 ps at a scan or reset port
+(the setup time of ``rst_n`` against ``ring_clk`` in shift at slow), as the
+routed top's own timing at the pins gives them for both releases (run r18).
+The differences were not traced one by one. The ECO's two new clock leaves
+load two branches of the tree, which moves the arrival at their other sinks. The tables below are release 1.0.2's. Its own
+timing at the pins, flat through the lanes on run r16, counts from the clock edge at the ``clk`` or ``ring_clk``
 pin and leaves the clock uncertainty out. A negative setup time means that
 data may arrive after the clock edge at the pin.
 
@@ -616,12 +627,14 @@ Test
 There are nine scan chains. Chains 0 to 7 are clocked by ``clk`` and hold
 2,471 to 2,473 flops each, since each passes through a lane's chain, and
 chain 8 is clocked by ``ring_clk`` and holds the 73 flops of the register
-ring and its reset synchronizer. A lockup latch (``sg13g2_dllrq_1``) sits
+ring and its reset synchronizer. In release 1.1 chain 4 also holds the 17
+flops of the discard counts, 2,489 in all. A lockup latch (``sg13g2_dllrq_1``) sits
 where each top chain enters a lane. The chains shift at 20 MHz with
 ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the reset
 synchronizers, so the chip's test controller must hold ``rst_n`` and
 ``ring_rst_n`` high during shift. Every chain was shifted through on run
-r13's final netlist (``make scan-shift``).
+r13's final netlist (``make scan-shift``), and on release 1.1's in runs r18
+and r19.
 
 The SRAMs' BIST ports are tied off inside the block and A_DLY is tied high, as
 the macros' datasheet asks. The chip cannot run the macros' own BIST through

@@ -37,6 +37,13 @@ r16    lane    record, PASS          +0.399      0         +0.091  0         0  
 r16    top     record, PASS          +0.513      0         +0.128  0         0      448,574
 r17    lane    release, PASS         +0.399      0         +0.091  0         0      778,338
 r17    top     release, PASS         +0.513      0         +0.128  0         0      448,574
+r18    lane    record, PASS          +0.399      0         +0.091  0         0      778,338
+r18    top     record, PASS          +0.513      0         +0.128  0         0      448,574
+r18    ECO     first build, PASS     +0.497      0         +0.115  0         0      450,363
+r18    ECO     record, PASS          +0.515      0         +0.126  0         0      451,190
+r19    lane    release, PASS         +0.399      0         +0.091  0         0      778,338
+r19    top     release, PASS         +0.513      0         +0.128  0         0      448,574
+r19    ECO     release, PASS         +0.515      0         +0.126  0         0      451,190
 =====  ======  ====================  ==========  ========  ======  ========  =====  ============
 
 From r03 on the figures are sign-off's, with extracted parasitics: setup at
@@ -63,7 +70,12 @@ release 1.0.2 with ``--record`` in the working build: the lane unchanged, the
 top rebuilt with the collect queue's RTL change, the setup target, the diodes
 on free sites and the strap tracks closed to global routing. r17 is release
 1.0.2, a fresh clone that ran ``make signoff`` with the release bars straight
-through, every own check included.
+through, every own check included. r18 signed off release 1.1 with
+``--record`` in the working build: the lane and release 1.0.2's top rebuilt,
+and the ECO on that top, first with a sweep that removed the clock tree's
+dummy loads, then rebuilt with the fix. r19 is release 1.1, a fresh clone that
+ran ``make signoff`` with the release bars straight through, the ECO and its
+own checks included.
 
 Records: :doc:`r01_first_placement`, :doc:`r02_lane_widened`,
 :doc:`r03_lane_signoff`, :doc:`r04_top_signoff`, :doc:`r05_top_eco_attempt`,
@@ -71,4 +83,4 @@ Records: :doc:`r01_first_placement`, :doc:`r02_lane_widened`,
 :doc:`r08_top_memory_hold`, :doc:`r09_clean_signoff`,
 :doc:`r10_top_lane_clock_pins`, :doc:`r11_clean_signoff`,
 :doc:`r12_clean_signoff`, :doc:`r13_release`, :doc:`r15_release`,
-:doc:`r17_release`.
+:doc:`r17_release`, :doc:`r19_release`.

@@ -9,64 +9,74 @@ quarter, a half and three quarters of its parity count erased, taking the
 least reliable bytes. Corrected information bytes go to the MAC in arrival
 order, with a status word for every codeword.
 
-<img src="runs/r17_top_final.png" width="480" alt="fec_top routed, run r17">
+<img src="runs/r19_eco1_final.png" width="480" alt="fec_top of release 1.1 routed, run r19, the ECO's cells marked">
 
-*fec_top routed (run r17, release 1.0.2): buffer macros along the north edge,
-the logic strip, and the four lanes along the south edge.*
+*fec_top of release 1.1 (runs r18 and r19, the same layout): buffer macros along the north edge, the
+logic strip, and the four lanes along the south edge. The ECO's cells are
+marked in magenta, at the input stage (middle) and at the configuration's
+ring response (west).*
 
 ## Targets and results
 
-Release 1.0.2 is commit d1bdd9e. The figures below come from run r17
-(`runs/r17_release.rst`): a fresh clone of that commit, with `build/` linked
-to an empty folder, built both levels and ran `make -j2 signoff
-SIGNOFF_FLAGS=--release` straight through, then `make handoff`. The release
-commit's `runs/signoff.csv` comes from run r16, a `--record` run of the same
-content in the working build. **Both levels give SIGNOFF PASS under the
-release bars, every own check passes, and `make signoff` exits 0**;
-`signoff/pending` is empty. Timing is sign-off's, with extracted parasitics
-and 5% OCV: setup at slow (1.08 V, 125 C), hold at fast, both modes.
+Release 1.1 is commit 44ad714: release 1.0.2 (commit d1bdd9e) with one
+functional ECO, the discard counts read over the register ring as channel 63
+(`doc/eco.rst`, `doc/interface.rst`). The figures below come from run r19
+(`runs/r19_release.rst`): a fresh clone of that commit, with `build/` linked
+to an empty folder, built both levels, release 1.0.2's top and the ECO on it,
+and ran `make -j2 signoff SIGNOFF_FLAGS=--release` straight through, then
+`make handoff`. The release commit's `runs/signoff.csv` comes from run r18,
+`--record` runs of the same content in the working build. **fec_lane, fec_top
+(release 1.0.2's top) and fec_top_eco1 (release 1.1's top) give SIGNOFF PASS
+under the release bars, every own check passes on both tops, and `make
+signoff` exits 0**; `signoff/pending` is empty. Timing is sign-off's, with
+extracted parasitics and 5% OCV: setup at slow (1.08 V, 125 C), hold at fast,
+both modes.
 
-| Target | Required | fec_lane | fec_top | Source |
-|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | PASS | PASS | r17 |
-| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.399 ns | +0.513 ns (+0.165 in r15) | r17 |
-| Hold, fast corner | ≥ 0 | +0.091 ns | +0.128 ns | r17 |
-| Clock-pin slew, typical | ≤ 150 ps | 63.8 ps | 110.4 ps | r17 |
-| Clock-path slew, slow (own check) | ≤ 0.25 ns | 0.189 ns | 0.204 ns | r17 |
-| Slew, capacitance, fanout | kit and SDC limits | met | met | r17 |
-| DRC, LVS, antennas, routing | clean | clean | clean | r17 |
-| Strict antenna reading of the top's GDS (own check) | ratio ≤ 220 | – | no gate at 200 or more (8 in r15) | r17 |
-| Static IR drop, fed at the pins / the ring | 1.5% a level | 0.067% (0.80 mV) | 0.516% (6.20 mV) | r17 |
-| Flat timing, sign-off's views (own check) | slack ≥ 0 | – | setup +0.513 ns, hold +0.091 ns | r17 |
-| Flat timing, the PDK's views (own check) | slack ≥ 0 | – | setup +0.458 ns, hold +0.062 ns | r17 |
-| Flat timing, the chip's case: the PDK's views with 5% more capacitance (own check) | slack ≥ 0 | – | setup +0.402 ns, hold +0.061 ns | r17 |
-| Timing views against the routed levels (own check) | ≤ 1 ps optimistic | +0.2 ps at most | never optimistic | r17, `make handoff` |
-| Antenna figures in the abstracts | every signal pin | 89 pins | 137 pins | r17, `make handoff` |
-| Gate-level bench, all ones and random starts | pass | pass | pass | r17 |
-| Power, workload | – | 18.99 mW (workload run) | 102.9 mW with the lanes | r17 |
-| Throughput, workload run | 2.0 bytes a cycle | – | 2.000 | r17, `fec_top_tb` workload |
-| Lane latency, idle lane | ≤ 720 cycles | 478 | – | r17, `fec_lane_tb` latency |
-| Coverage, lines / branches | 90% / 90% | 99.6% / 98.9% | 99.0% / 98.5% | r17 |
-| Mutants, all / control | 85% / 70% | 90% / 95% | 100% / 100% | r17 |
-| Logic cells (planned 20,000 / 12,000) | size check ≤ 1.5 × limit | 43,311 | 14,283 | r17 |
-| Placed cells (planned about 92,000 in all) | – | 50,357 each | 23,246 own, 224,674 in all | r17 |
-| CHIEN_POSITIONS | 4 to 8 | 4 (TRIALS_MAX 3) | – | specification |
-| Utilization at the floorplan | 54% / 52% | 53.88% | 51.78% | r17 |
-| Outline (die area goal) | ≤ 1,400,000 / 8,570,000 µm² | 1,396,398 µm² | 8,565,118 µm², 1.95:1 | r17 |
-| Channels between lanes | ≤ 40 µm | – | 39.84 µm | r17, floorplan check |
+| Target | Required | fec_lane | fec_top, release 1.1 (ECO) | fec_top, release 1.0.2 | Source |
+|---|---|---|---|---|---|
+| Sign-off, release bars | SIGNOFF PASS | PASS | PASS (fec_top_eco1) | PASS | r19 |
+| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.399 ns | +0.515 ns | +0.513 ns | r19 |
+| Hold, fast corner | ≥ 0 | +0.091 ns | +0.126 ns | +0.128 ns | r19 |
+| Clock-pin slew, typical | ≤ 150 ps | 63.8 ps | 110.4 ps | 110.4 ps | r19 |
+| Clock-path slew, slow (own check) | ≤ 0.25 ns | 0.189 ns | 0.209 ns | 0.204 ns | r19 |
+| Slew, capacitance, fanout | kit and SDC limits | met | met | met | r19 |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | r19 |
+| Strict antenna reading of the top's GDS (own check) | ratio ≤ 220 | – | no gate at 200 or more | no gate at 200 or more | r19 |
+| Static IR drop, fed at the pins / the ring | 1.5% a level | 0.067% (0.80 mV) | 0.516% (6.20 mV) | 0.516% (6.20 mV) | r19 |
+| Flat timing, sign-off's views (own check) | slack ≥ 0 | – | setup +0.515 ns, hold +0.091 ns | setup +0.513 ns, hold +0.091 ns | r19 |
+| Flat timing, the PDK's views (own check) | slack ≥ 0 | – | setup +0.365 ns, hold +0.062 ns | setup +0.458 ns, hold +0.062 ns | r19 |
+| Flat timing, the chip's case: the PDK's views with 5% more capacitance (own check) | slack ≥ 0 | – | setup +0.096 ns, hold +0.061 ns | setup +0.402 ns, hold +0.061 ns | r19 |
+| Timing views against the routed levels (own check) | ≤ 1 ps optimistic | +0.2 ps at most | never optimistic | never optimistic | r19, r17, `make handoff` |
+| Antenna figures in the abstracts | every signal pin | 89 pins | 137 pins, LEF equal to release 1.0.2's | 137 pins | r19, r17, `make handoff` |
+| Gate-level bench, all ones and random starts | pass | pass | pass | pass | r19 |
+| Power, workload | – | 18.99 mW (workload run) | 103.0 mW with the lanes | 102.9 mW with the lanes | r19 |
+| Throughput, workload run | 2.0 bytes a cycle | – | 2.000 | 2.000 | r19, `fec_top_tb` workload |
+| Lane latency, idle lane | ≤ 720 cycles | 478 | – | – | r19, `fec_lane_tb` latency |
+| Coverage, lines / branches | 90% / 90% | 99.6% / 98.9% | 99.0% / 98.6% | 99.0% / 98.5% | r19 |
+| Mutants, all / control | 85% / 70% | 90% / 95% | 100% / 100% | 100% / 100% | r19 |
+| ECO: cells added (bound 312) / removed / resized / moved, nets rerouted | recorded | – | 197 / 62 / 1 / 0, 524 | – | r19 |
+| Logic cells (planned 20,000 / 12,000) | size check ≤ 1.5 × limit | 43,311 | 14,327 | 14,283 | r19 |
+| Placed cells (planned about 92,000 in all) | – | 50,357 each | 23,388 own, 224,816 in all | 23,246 own, 224,674 in all | r19 |
+| CHIEN_POSITIONS | 4 to 8 | 4 (TRIALS_MAX 3) | – | – | specification |
+| Utilization at the floorplan | 54% / 52% | 53.88% | 51.78% (release 1.0.2's floorplan) | 51.78% | r19 |
+| Outline (die area goal) | ≤ 1,400,000 / 8,570,000 µm² | 1,396,398 µm² | 8,565,118 µm², 1.95:1 | 8,565,118 µm² | r19 |
+| Channels between lanes | ≤ 40 µm | – | 39.84 µm | 39.84 µm | r19, floorplan check |
 
-The project's own checks on r17 all pass: four-state reset runs, TopMetal2
-spacing, clock-pin slew, scan shift through every chain (lane 2 chains, top
-9), flat timing in both modes on sign-off's cell views, on the PDK's own views,
-and on the PDK's views with the fill budget (the chip's case), the floorplan
-and scan targets on both routed levels (with the top's pin order), the feed
-points against the built ring, the strict antenna reading of the top's GDS,
-and the comparison of both levels' timing views with their routed levels.
+The project's own checks on r19 all pass on both tops: four-state reset
+runs, TopMetal2 spacing, clock-pin slew, scan shift through every chain (lane
+2 chains, top 9, chain 4 of release 1.1 with its 17 new flops), flat timing in
+both modes on sign-off's cell views, on the PDK's own views and on the PDK's
+views with the fill budget (the chip's case), the floorplan and scan targets
+on both routed levels (with the top's pin order), the feed points against the
+built ring, the strict antenna reading of each top's GDS, the ECO's frozen
+table against the ECO stage's lists, and the comparison of both levels'
+timing views with their routed levels.
 
 The rates of the other burst shapes are in `doc/rates.rst` and measured by the
 top testbench: depth 1 gives 1.000, depth 5 1.998, and an 8160-byte burst
-followed by a 1020-byte one 1.491 bytes a cycle. These shapes stay below two
-bytes a cycle, as the specification states.
+followed by a 1020-byte one 1.491 bytes a cycle, in release 1.0.2 and in
+release 1.1. These shapes stay below two bytes a cycle, as the specification
+states.
 
 ## Status
 
@@ -75,53 +85,60 @@ levels at full size, both testbenches (every test passes in sign-off's bench
 check, the top one with a cycle comparison against the model, and the
 gate-level benches from all ones and three random starts), coverage and
 mutants at both levels, constraints of both modes, the flow from RTL to GDS at
-both levels with scan chains, clock trees, an ECO stage and routed lane views,
-sign-off of both levels with the release bars, the project's own checks, each
-written and seen to fail on a bad input (four-state reset run, scan shift
-through every chain, flat timing on both sets of cell views and in the chip's
-case, TopMetal2
-spacing, clock-pin slew, floorplan and scan targets, feed points, strict
-antenna reading, timing views against their routed levels), and the hand-off
-views with antenna figures in both abstracts (`make handoff`,
-`doc/integration.rst`, `doc/release.rst`).
+both levels with scan chains, clock trees, a routed repair stage and routed
+lane views, sign-off of both levels and of the ECO's top with the release
+bars, the project's own
+checks, each written and seen to fail on a bad input (four-state reset run,
+scan shift through every chain, flat timing on both sets of cell views and in
+the chip's case, TopMetal2 spacing, clock-pin slew, floorplan and scan
+targets, feed points, strict antenna reading, timing views against their
+routed levels, the ECO's frozen table), the hand-off views with antenna
+figures in both abstracts (`make handoff`, `doc/integration.rst`,
+`doc/release.rst`), and release 1.1's ECO.
 
-Since release 1.0.1 (runs r16 and r17, `runs/r17_release.rst`):
+Release 1.1 (runs r18 and r19, `runs/r19_release.rst`, `doc/eco.rst`):
 
-- the chip's case, flat timing on the PDK's own cell views with 5% more
-  capacitance for the chip's fill, is an own check in `make signoff` (both
-  modes, setup at slow and hold at fast); on release 1.0.1 it failed by
-  0.234 ns, and it now passes with +0.402 ns;
-- the margin that case takes is measured endpoint by endpoint and derived in
-  `doc/constraints.rst` (Setup margin for the chip): up to 0.50 ns at the
-  top, and up to 0.42 ns in the lanes, whose flat slack leaves them +0.69 ns,
-  so the top's repair at global route and its ECO stage aim at 0.6 ns;
-- the collect queue's burst entries hold the position of their last codeword
-  and its level counter forms both neighbours before retire selects one, so
-  its 8.5 ns path, the worst of release 1.0.1, gains about 1 ns of slack
-  (RTL change f610c03, cycle for cycle the same);
-- the memory and lane diodes take free sites only, and the strict antenna
-  reading has no gate left at a ratio of 200 or more (worst 198.95, against
-  8 gates up to 202.11);
-- the top's global router keeps out of the gaps between the TopMetal1 and
-  TopMetal2 strap pairs, the cause of the detailed router's stalls: its
-  detailed routing now takes 5.5 to 6.3 minutes with its 47 memory diodes
-  (r16, r17, 6 threads), and 8 to 10 minutes with 19 or 230 of them
-  (4 threads);
-- the lane's abstract and `fec_top.lef` carry every signal pin's antenna
-  figures, so the top's antenna repair sees the lanes' gates.
+- a ring read of channel 63 returns the counts of discarded bursts (n field)
+  and unframed beats (depth field), 8 bits each, cleared by the core reset
+  (`doc/interface.rst`, Register ring); release 1.0.2's RTL, model, benches
+  and flow scripts are unchanged, and the change is the patch
+  `eco/fec_top_eco1.patch`, applied by make to a copy;
+- the change was reviewed before the patch (DR-15 to DR-32 in
+  `doc/design_review.rst`), and each finding has a bench case or a check; the
+  patched top bench's new test `counts` runs them against the patched model
+  cycle for cycle, and the ECO's coverage is 99.0% / 98.6% with every mutant
+  caught;
+- `make eco1` lays the change onto release 1.0.2's routed top in about
+  11 minutes: 197 cells added and 62 removed, every other cell where it was,
+  17 new scan flops in chain 4, two new clock leaves, and 524 nets rerouted;
+- `signoff/fec_top_eco1.toml` signs the ECO off with the top's locked limits,
+  the patched netlist and RTL, and a frozen table against release 1.0.2's
+  routed top (ports, pins, pin order, outline, placement, clock tree), whose
+  exceptions `make eco1-frozen` writes from the stage's own lists;
+- the first build of the ECO swept the clock tree's 79 dummy loads with the
+  old cones and the frozen table excepted them; the sweep now keeps every
+  cell that drove nothing before the change and stops on any clock cell;
+- release 1.1's `fec_top.lef` is byte for byte release 1.0.2's.
 
 Open and estimated (`doc/release.rst` lists each):
 
+- the ECO takes setup margin from the chip's case: +0.096 ns against
+  +0.402 ns in release 1.0.2, at the ECO's `discarded_count[7]`, whose small
+  cells lose 0.45 ns to the PDK's pin capacitances with fill, and at the input
+  stage's `slot_depth[11]` (+0.195 ns), because one cone input loads
+  `net10221`, a 1.5 mm net of release 1.0.2 driven by a `buf_2`, which the
+  stage's repair did not upsize;
+- the ECO's setup target of 0.6 ns at its endpoints is met in the stage's own
+  timing (+0.632 ns) and missed in sign-off's (+0.544 ns at
+  `discarded_count[7]`);
 - the block is more than twice the size that the requirements planned (below);
 - the block is delivered without fill; the fill budget of 5% is an
-  assumption, as no extraction here counts fill shapes, and on the PDK's views
-  the block keeps setup up to about 14% more capacitance;
-- the top's ECO stage stopped at +0.488 ns of its own figure against its
-  0.6 ns target, on an SRAM read path that resizing cannot shorten;
+  assumption, as no extraction here counts fill shapes;
 - the lane's `rst_n` arc carries the shift mode's latency-free bound, so it is
   1.28 ns pessimistic in the functional mode at slow;
 - power comes from simulations without cell delays;
-- the flow's results repeat only at the pinned thread counts (lane 8, top 6).
+- the flow's results repeat only at the pinned thread counts (lane 8, top and
+  ECO 6).
 
 ## RTL freeze
 
@@ -131,7 +148,9 @@ change followed, 8293e2e, which opens every clock gate while its reset is
 low, for the top's gate-level bench that failed at random starts in r11.
 Release 1.0.1 changes no RTL. Release 1.0.2 has one change, f610c03, for the
 collect queue's setup on the PDK's own cell views in r15 (its commit names the
-report and the cycle comparison). The outlines at freeze, which the outline target holds
+report and the cycle comparison). Release 1.1 changes no file in `rtl/`: its
+change is the patch in `eco/`, which the ECO stage lays onto release 1.0.2's
+routed top. The outlines at freeze, which the outline target holds
 (`doc/floorplan.rst`, Outlines at RTL freeze):
 
 | Level | Die | Core |
@@ -140,9 +159,10 @@ report and the cycle comparison). The outlines at freeze, which the outline targ
 | fec_top | 4,090.08 × 2,094.12 µm (8.565 mm²) | 4,040.16 × 2,041.20 µm (8.247 mm²) |
 
 The block is more than twice the size that the requirements planned (about
-224,000 placed cells against about 92,000), because of the lane's key
+224,800 placed cells against about 92,000), because of the lane's key
 equation. The corrected planned size and its cause are given once, in
 `doc/specification.rst` (Sizing).
+
 
 ## Use
 
@@ -155,13 +175,15 @@ is not committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: benches, coverage and mutants at both levels, the lane flow through global placement with its scan shift, early constraint checks, the floorplan check and the project's own checks |
-| `make -j2 signoff` | every level from the RTL to GDS, then `signoff` at both levels and the project's own checks on the final netlists, the lane's sign-off beside the top's build (about 1.5 hours; never run it with `-n`). `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` (not both in one run) |
-| `make handoff` | the hand-off views of `fec_top` into `build/handoff` from the final databases (`doc/integration.rst`, Views), with `handoff-compare` (both levels' timing views against their routed levels, failing on any figure over 1 ps optimistic) and `check-views-fault` (release 1.0's model must fail it) |
-| `make density-report` | the kit's density deck on the top's GDS, reported by layer and rule (the block is delivered without fill) |
+| `make ci` | the test command: benches, coverage and mutants at both levels, the ECO's lock, design and bench on the patched copy, the lane flow through global placement with its scan shift, early constraint checks, the floorplan check and the project's own checks |
+| `make -j2 signoff` | every level from the RTL to GDS, release 1.0.2's top and the ECO on it, then `signoff` on fec_lane, fec_top and fec_top_eco1 and the project's own checks on both tops' final netlists and layouts (about 2 hours; never run it with `-n`). `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` (not both in one run) |
+| `make eco1` | the release 1.1 ECO on release 1.0.2's routed top, in `build/fec_top_eco1` (`doc/eco.rst`): the patched copy, its synthesis, the changed cones, placement, clock, scan and routing, repair, fill and GDS |
+| `make eco1-frozen`, `make check-eco1-frozen` | write, or compare with the committed one, the ECO's frozen exceptions `signoff/fec_top_eco1.frozen.toml` from the ECO stage's lists |
+| `make handoff` | the hand-off views of release 1.1's `fec_top` into `build/handoff` from the ECO's and the lane's final databases (`doc/integration.rst`, Views), with `handoff-compare` (both levels' timing views against their routed levels, failing on any figure over 1 ps optimistic) and `check-views-fault` (release 1.0's model must fail it) |
+| `make density-report` | the kit's density deck on release 1.0.2's top GDS, or on release 1.1's with `DENSITY_GDS=build/fec_top_eco1/build/fec_top/final.gds`, reported by layer and rule (the block is delivered without fill) |
 | `make check-flat-fill` | the chip's case: flat timing on the PDK's own views with every capacitance of sign-off's extraction scaled by the fill budget `FLAT_FILL_BUDGET` (1.05); a part of `make signoff`, and `check-flat-fill-fault` shows it failing at 3.0 |
 | `make flat-fill-estimate` | flat timing on sign-off's views with every capacitance scaled by `FLAT_FILL_SCALE` (default 1.10) |
-| `make lane-final lane-abstract top-final` | both levels to routed databases and GDS, through the ECO stage (`lane-eco`, `top-eco`); `lane-abstract` writes the lane's corrected views and checks them against the routed lane |
+| `make lane-final lane-abstract top-final` | both levels to routed databases and GDS, through the routed repair stage (`lane-eco`, `top-eco`); `lane-abstract` writes the lane's corrected views and checks them against the routed lane |
 | `make check-kit` | the withdrawn 2048x64 SRAM must fail to link |
 | `make ring-feeds` | writes sign-off's supply feed points from the top's ring (`check-ring-feeds` compares them) |
 
