@@ -261,7 +261,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS := build/signoff/status
 SIGNOFF_LAYOUT_CHECKS := check-fourstate-netlists check-tm2-spacing scan-shift check-floorplan-routed check-ring-feeds check-antenna-strict
 SIGNOFF_PARASITIC_CHECKS := check-clock-slew check-flat check-flat-platform check-flat-fill
-SIGNOFF_PARTS := fec_lane fec_top layout_checks parasitic_checks fec_top_eco1 eco1_layout_checks eco1_parasitic_checks
+SIGNOFF_PARTS := fec_lane fec_top layout_checks parasitic_checks
 SIGNOFF_NETLISTS := FOURSTATE_LANE_NETLIST=$(LANE)/final.v FOURSTATE_TOP_NETLIST=$(TOP)/final.v \
     SCAN_LANE_DB=$(LANE)/final.odb SCAN_LANE_NETLIST=$(LANE)/final.v \
     SCAN_TOP_DB=$(TOP)/final.odb SCAN_TOP_NETLIST=$(TOP)/final.v
@@ -291,10 +291,7 @@ signoff-layout-checks: $(LANE)/final.gds $(TOP)/final.gds
 signoff-parasitic-checks: signoff-top
 	$(call signoff_checks,parasitic_checks,$(SIGNOFF_PARASITIC_CHECKS))
 
-# The ECO's stages and sign-off are the longest chain, so make -j2 starts them
-# as soon as the top is routed, beside the top's own sign-off
-signoff: signoff-lane signoff-eco1 signoff-top signoff-eco1-parasitic-checks signoff-parasitic-checks \
-        signoff-eco1-layout-checks signoff-layout-checks
+signoff: signoff-lane signoff-top signoff-layout-checks signoff-parasitic-checks
 	@status=0; \
 	for part in $(SIGNOFF_PARTS); do \
 	    result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); \
@@ -349,5 +346,4 @@ clean-top:
 -include mk/views.mk
 -include mk/antenna.mk
 -include mk/density.mk
--include mk/eco1.mk
 -include mk/handoff.mk

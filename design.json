@@ -79,7 +79,8 @@
       "+test=depth5",
       "+test=shortlong",
       "+test=dr1",
-      "+test=lengths"
+      "+test=lengths",
+      "+test=counts"
     ]
   },
   "spec": "doc/specification.rst",

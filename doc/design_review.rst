@@ -199,7 +199,10 @@ read by a reviewer who had no part in them and who did not see the patch. The
 cases below were worked by hand against the request, the text and release
 1.0.2's RTL. Rows of severity none record a case that works, with the reason.
 ``fec_top_tb`` counts is the patched top testbench's new test, which runs the
-count cases and then the reset cases on the patched copy (:doc:`eco`).
+count cases and then the reset cases on the patched copy (:doc:`eco`). Since
+release 1.2 the test is part of the top testbench itself. The ECO's own checks
+named below (``make check-eco1-frozen`` and sign-off of ``fec_top_eco1``)
+belong to release 1.1's commit 44ad714.
 
 .. list-table::
    :header-rows: 1
@@ -389,3 +392,103 @@ passed. It was found by comparing the clock pins of the two tops in the
 clock-pin slew check's listings (6,799 in release 1.0.2, 6,660 in the ECO).
 The sweep now leaves every cell that drove nothing before the change, and the
 frozen table lists the removed cells again (``runs/r19_release.rst``).
+
+Release 1.2 spare cells
+-----------------------
+
+The spare-cell plan (:doc:`specification`, Spare cells) was read before the
+flow changed by a reviewer who had no part in it, with the requirements and
+release 1.1's routed databases of both levels. The cases were worked on those
+databases and on the library's slow tables. The first version of the plan
+hung a fix's flops on any ungated clock net with a free slot within D, and on
+the nearest reset and scan-enable nets with a free slot, took the wire at
+0.19 fF/µm and let any drive-2 gate leave its group, with D = 300 µm. The
+plan as it stands is the fixed one. ``make check-spares`` is the spare check
+on both routed levels and their GDS (``scripts/check_spares.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-33
+     - Most of the lane's flops sit behind its 35 clock gates, and its
+       ungated leaves with a free slot lie in the northern half. No such leaf
+       comes within 300 µm of 10 of the 21 lane grid points, for example
+       (125, 133) µm, and 8 of the 19 top points have none (the strip's east
+       end and the gaps beside the buffer memories have no ungated clock net
+       at all). A fix's flops would have no clock to join.
+     - serious
+     - Every group has its own clock gate (``slgcp_1``) whose ``CLK`` is a
+       sink of the core clock, balanced by the tree builder, with ``GATE``
+       and ``SCE`` tied low and ``GCLK`` open. A fix clocks its flops from
+       ``GCLK`` and gives ``GATE`` a constant one or the registers' enable.
+     - Spare check (each group's gate on an ungated leaf of ``clk``), the
+       clock-pin slew check and sign-off's clock checks, which include the
+       gates' clock pins.
+   * - DR-34
+     - The rule took trunk nets too, and at some points they were the only
+       candidates. At lane point (125, 651) the only one arrives 1.19 ns
+       before the lane's median ungated flop at slow and 0.53 ns at fast, and
+       at top point (1324, 1599) 1.27 and 0.56 ns. A flop there would miss
+       hold by far.
+     - serious
+     - Fixed with DR-33: a fix's flops are clocked from the group's gate,
+       which sits on a leaf like any other sink. The plan forbids trunk nets.
+     - Spare check (the gate's clock net drives no tree buffer).
+   * - DR-35
+     - At the top no reset net with a free slot lies within 300 µm of five
+       points, and no scan-enable net of three. Near (3017, 1889) every one of
+       244 flops has no reset (``RESET_B`` on a tie), so joining a fix's
+       register to the core reset would give it a reset that the RTL lacks,
+       which sign-off's equivalence check compares.
+     - minor
+     - Two taps (``buf_2``) in every group carry the core reset and the scan
+       enable from the roots of their nets. A fix's flop takes the reset tap,
+       or the group's ``tiehi`` when its register has no reset in the RTL.
+     - Spare check (each tap on the root net of the core reset and of the
+       scan enable).
+   * - DR-36
+     - The spares stayed placed, not fixed, and the radius and D were checked
+       only in the spare stage. Between placement and the tree of release
+       1.1's lane, 103 cells that kept their size moved more than 40 µm, one
+       ``nand2_1`` 83.7 µm.
+     - minor
+     - The stage fixes every spare (placement status FIRM). The spare check
+       measures the radius and D again on the routed level and fails on any
+       spare that is not where the stage put it.
+     - Spare check on both routed levels (place against
+       ``reports/spares.txt``, radius, reach).
+   * - DR-37
+     - D did not bound the wire. Routed nets of 250 to 350 µm extract at up
+       to 0.233 fF/µm (90th percentile, top), not 0.19, and at that figure
+       ``a21oi_2`` driving 300 µm reaches 0.522 ns of transition (limit 0.476)
+       and adds 0.353 ns (budget 0.30). The plan's table also took the
+       fastest arcs.
+     - serious
+     - D is derived at 0.233 fF/µm on each driver's slowest arc, at input
+       transitions of 0.3 and 0.476 ns. Only ``inv_2``, ``mux2_2``,
+       ``and2_2``, ``buf_4`` and the flops may drive a net out of the group,
+       and ``inv_2`` sets D = 290 µm (+0.299 ns). The group's radius is 30 µm,
+       so the grid keeps 260 µm and its counts.
+     - The derivation's table. No fix is made in this release, so no net of
+       a fix has been timed.
+   * - DR-38
+     - Splicing into the nearest chain ignored the clock. At top point
+       (458, 1599) the two nearest chain flops are on ``ring_clk``, 7 µm away,
+       and a ``clk`` flop spliced there would join a ``ring_clk`` chain.
+     - minor
+     - A new flop joins only a chain of its own clock, between two of that
+       chain's flops.
+     - Not testable before a fix. The fix's scan shift run will cover it.
+   * - DR-39
+     - The gaps at the two ends of the memory row hold only 5 and 12 tie
+       cells, and each gets a whole group.
+     - minor
+     - None. A wrong constant is one of the planned fixes, so the reach
+       counts tie cells too, and the two groups cost 76 cells.
+     - Spare check (reach over every placed logic cell).

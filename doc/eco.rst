@@ -1,6 +1,15 @@
 Release 1.1 ECO
 ===============
 
+This page describes the ECO of release 1.1 as it stands in commit 44ad714.
+Release 1.2 took the change into the RTL, model and testbenches, so the patch,
+the ECO's stage and its sign-off configuration are no longer in the head of the
+repository. :doc:`release` says how release 1.1 is rebuilt from its own
+commit. Of the stage's scripts, ``flow/eco_cones.py`` and
+``flow/eco_netlists.tcl`` (the changed registers' cones, found by comparing
+netlists) and ``flow/marked_picture.py`` stay for the next change, which will
+be made on the spare cells (:doc:`specification`, Spare cells).
+
 Release 1.1 adds the discard counts (:doc:`specification`, Discard counts) to a
 block whose release 1.0.2 is routed and signed off. We make the change the way
 a late change is made on a real chip. Release 1.0.2's RTL, model, testbenches

@@ -276,8 +276,11 @@ defined.
 Discard counts
 --------------
 
-Release 1.1 adds two counts of the traffic that the input stage drops, so that
-the host can see it. Each is 8 bits wide, cleared by the core reset and counts
+The input stage counts the traffic that it drops, so that the host can see
+it. The counts came with release 1.1's change request, since the host had no
+way to tell a discarded burst or an unframed beat from an idle input. Release
+1.1 added them to the routed layout by an ECO, and from release 1.2 on they are
+part of the RTL. Each is 8 bits wide, cleared by the core reset and counts
 modulo 256, so the host takes the difference between two reads. They are read
 over the register ring as channel 63 (:doc:`interface`).
 
@@ -349,3 +352,167 @@ codewords every depth runs at two bytes a cycle except depth 1 (1.000) and
 depth 9 (1.996), and a 1020-byte burst behind an 8160-byte one gives 1.491. The
 top testbench measures depth 1, depth 5 and that mix, and :doc:`design_review`
 lists the figures.
+
+Spare cells
+-----------
+
+Both levels carry groups of unused cells in their base layers, so that a
+functional fix after tapeout can be made by a metal-only change. The fixes
+that we expect are small: a cone of a few counters or compares like release
+1.1's discard counts (adders, compares and a few registers), a missed enable
+(an AND or a mux in front of a register), a wrong constant, an inverted or
+swapped select. A fix of about 20 gates and 4 flops must find its cells in one
+group, within reach of the logic that it changes.
+
+Group
+~~~~~
+
+Every group holds the same 27 spare cells and the tie cells that hold their
+inputs.
+
+===================  =====  ===================================================
+Cell                 Count  Use in a fix
+===================  =====  ===================================================
+``sdfrbpq_2``        4      registers, the design's scan flop with reset
+``nand2_2``          3      enables, decodes
+``nor2_2``           2      enables, decodes
+``inv_2``            3      inversions, and the driver of a long output net
+``a21oi_2``          2      enable and select logic
+``o21ai_1``          2      enable and select logic
+``xor2_1``           2      adders and compares
+``xnor2_1``          2      adders and compares
+``mux2_2``           2      missed enables (hold path), swapped selects
+``and2_2``           1      gating
+``buf_4``            1      the driver of a long output net
+``slgcp_1``          1      the group's clock gate
+``buf_2``            2      taps of the core reset and of the scan enable
+``tielo``            10     input ties, fanout 7 at most, free slots as constants
+``tiehi``            1      a spare constant one, output open
+===================  =====  ===================================================
+
+In the base design every input of a gate or flop is tied low and every output
+is open. A spare flop therefore sits in reset with its clock held low, so it
+has a known state in simulation and draws no switching power. The tie cells of
+the flops are separate from those of the gates. The clock gate and the two
+taps are the exceptions, and are described under Flops in a fix. Every cell of
+a group carries the name prefix ``spare_`` and the group's number
+(``spare_07_nand2_2_1``), so that scripts find the spares by name.
+
+Reach
+~~~~~
+
+The reach D is the longest distance (Manhattan) from a placed logic cell to the
+farthest cell of its nearest group. A spare that drives a net out of its group
+must reach any such cell without a repair buffer, since a metal-only change
+cannot add one. We allow each net that leaves a group 0.30 ns over the same
+driver at a light load, at the slow corner (1.08 V, 125 C), and keep its
+transition below 0.476 ns, 80% of the tightest input limit in the design (the
+memories' 0.595 ns, with the flow's repair margin). A fix that enters and
+leaves its group then pays at most 0.6 ns of wire, about two gate levels or 6%
+of the 9.766 ns period.
+
+The wire is taken at 0.233 fF/µm, the 90th percentile of sign-off's extraction
+of the top's routed nets 250 to 350 µm long in release 1.1, as measured for
+this plan's review (their median is 0.191 fF/µm, and the fit of
+``flow/layer_rc.tcl`` gives 0.158 and 0.220 fF/µm on Metal2 and Metal3). A net
+of 290 µm with one sink pin of 5 fF is then a load of 72.6 fF. The library's
+slow tables give, on each driver's slowest arc, with an input transition of
+0.3 ns and of 0.476 ns (the most that a net from another group may bring):
+
+==============  =====================  =====================  ================
+Driver          Delay, 5 fF            Delay, 72.6 fF         Transition there
+==============  =====================  =====================  ================
+``inv_2``       0.093 / 0.112 ns       0.338 / 0.411 ns       0.32 ns
+``mux2_2``      0.307 / 0.358 ns       0.494 / 0.551 ns       0.25 ns
+``and2_2``      0.260 / 0.308 ns       0.432 / 0.484 ns       0.25 ns
+``buf_4``       0.247 / 0.300 ns       0.338 / 0.396 ns       0.15 ns
+``sdfrbpq_2``   0.323 ns from ``CLK``  0.503 ns               0.26 ns
+``nand2_2``     0.128 ns               0.443 ns (at 0.3 ns)   0.38 ns
+``a21oi_2``     0.164 ns               0.506 ns (at 0.3 ns)   0.48 ns
+==============  =====================  =====================  ================
+
+``inv_2`` adds 0.299 ns at the worse input, which sets D = 290 µm. The other
+four leaving drivers add 0.19 ns or less. A net that leaves the group is
+therefore driven by ``inv_2``, ``mux2_2``, ``and2_2``, ``buf_4`` or a flop.
+The two-stage NAND, NOR and AOI gates (``nand2_2`` already adds 0.315 ns) and
+the drive-1 gates feed cells of their own group, or leave it through an
+``inv_2`` or the ``buf_4``. At 290 µm the wire's resistance (about 130 Ω) adds
+under 5 ps.
+
+A fix that taps a net of the base design adds wire to a base driver, which a
+metal-only change cannot resize. D does not cover that load. A tap is timed
+like any other change of the fix, and where a weak driver cannot carry it, the
+fix takes the signal at a point nearer the group (a sink's input or the
+driver's register) instead.
+
+Grid
+~~~~
+
+The groups are placed after global placement on a grid over each level's logic
+area, which is the core less every macro's keep-out (its halo of 20 µm). The
+area is cut into rectangles at the keep-outs' edges, and each rectangle that is
+at least 20 µm wide and high gets its own grid. With the group's cells within
+30 µm of its grid point, a grid point must lie within 260 µm of every point of
+its grid cell, so half the cell's width plus half its height is at most 260 µm.
+Each rectangle takes the fewest points that meet this, and of two equal counts
+the one with the shorter worst case.
+
+==========  ==========================================  ======  ============
+Level       Rectangle                                   Grid    Groups
+==========  ==========================================  ======  ============
+fec_lane    below the memory, 960 x 1294 µm             4 x 5   20
+fec_lane    beside the memory, 344 x 139 µm             1 x 1   1
+fec_top     logic strip, 4040 x 225 µm                  14 x 1  14
+fec_top     five gaps beside the buffer memories        1 x 1   5
+==========  ==========================================  ======  ============
+
+That gives 21 groups (567 spares and 231 tie cells) in the lane, about 1.6% of
+its 50,400 placed cells, and 19 groups (513 spares and 209 tie cells) at the
+top, 3.1% of its 23,400. The top needs more for its size because its logic
+lies along a strip 18 times as long as it is high. The two gaps at the ends of
+the memory row hold few cells (mostly tie cells of the memories' inputs), but
+a wrong constant is one of the planned fixes, so the reach counts them too. No
+group lies under a keep-out or in a channel between lanes, and the four lanes
+are one hardened block, so they hold the same spares.
+
+Flops in a fix
+~~~~~~~~~~~~~~
+
+The clock tree's cells have a fanout limit of 8, and a flop behind a clock
+gate is clocked only while that gate is open. A fix's flops therefore take
+their clock from the group's own clock gate. In the base design its ``CLK`` is
+a sink of the core clock ``clk``, which the tree builder balances with every
+other sink, its ``GATE`` and ``SCE`` are tied low and ``GCLK`` is open. In a
+fix ``GCLK`` clocks up to the group's 4 flops, and ``GATE`` takes a spare
+constant one, or the enable of the registers that the fix replaces. The flops
+then see the latency of any gated leaf, which is what hold and setup of the
+base assume. A fix never hangs a flop on a trunk net, which arrives up to
+1.3 ns before the leaves at slow.
+
+The two ``buf_2`` taps carry the core reset and the scan enable into every
+group. Their inputs join the nets that drive the design's ``RESET_B`` and
+``SCE`` pins (at the root, before the repair buffers), and their outputs are
+open. In a fix a flop's ``RESET_B`` takes the reset tap, or the group's
+``tiehi`` when the register has no reset in the RTL, and its ``SCE`` takes the
+scan-enable tap. Each new flop is spliced into the nearest chain of the core
+clock between two chain flops (the earlier flop's ``Q`` to its ``SCD``, its
+``Q`` to the later flop's ``SCD``). A chain of ``ring_clk`` never takes one.
+The scan shift check then takes the chain's new length from the fix's chain
+listing. In the base design no spare flop is on a clock, reset or scan-enable
+net, and none is in a chain.
+
+Flow
+~~~~
+
+The spare stage (``flow/spares.tcl``) runs after the chains are stitched, so
+that stitching never sees the spare flops. It places each group's cells as one
+block on legal sites at the group's grid point and fixes them there, then
+legalizes the logic around them, and fails if a cell lies more than 30 µm from
+its point or a logic cell more than D from its nearest group. The later stages
+move logic cells, so the spare check measures D again on the routed level.
+The combinational spares, the tie cells and the tie nets are marked
+``dont_touch``, so that no repair stage resizes, buffers or removes them. The
+flops, the clock gate and the taps are left free, since the tree builder and
+the repair of the reset and scan-enable nets reconnect their inputs (and the
+tree builder stops on a ``dont_touch`` flop). The stage writes the list of
+spares with their group, cell and place to ``reports/spares.txt``.

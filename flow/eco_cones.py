@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Netlist change of a functional ECO, as Tcl data for flow/fec_top_eco1.tcl.
+"""Netlist change of a functional ECO, as Tcl data for the ECO's stage.
 
 Generated output: the change list that this script writes is rebuilt by make
 and never committed.

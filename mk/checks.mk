@@ -81,7 +81,7 @@ check-floorplan-routed:
 CI_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CI_STEPS := kit lane-gpl signoff-bench-lane signoff-bench-top top-synth check-kit signoff-early-lane \
             signoff-layout-lane check-floorplan-lane check-floorplan-faults signoff-early-top \
-            check-fourstate check-own-cases scan-shift-lane signoff-bench-eco1
+            check-fourstate check-own-cases scan-shift-lane
 CI_JOBS ?= 4
 
 ci-check-kit ci-lane-gpl ci-top-synth: ci-kit

@@ -1,10 +1,4 @@
 # Hand-off views of fec_top, from the final databases of both levels
-# Release 1.1's top is the ECO's database, so the top's views come from the
-# ECO's level and its OpenROAD sessions run in the ECO's work folder
-# (mk/eco1.mk), where build/fec_top is that level.
-HANDOFF_ROOT ?= $(ECO1)
-HANDOFF_TOP ?= $(ECO1_TOP)
-HANDOFF_RTL ?= $(ECO1_SOURCE)/rtl/fec_top.v
 
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typ fast
@@ -39,11 +33,10 @@ endef
 define handoff_session
 	@$(call handoff_require,$(2))
 	@mkdir -p $(HANDOFF)/logs
-	$(eco1_links)
 	@echo "handoff $(1)"
-	@cd $(HANDOFF_ROOT) && HANDOFF_DIR=$(abspath $(HANDOFF)) NUM_THREADS=$(HANDOFF_THREADS) $(3) \
-	    /usr/bin/time -f "$(1) %e s %M kB" -o $(abspath $(HANDOFF))/logs/$(1).time \
-	    openroad -no_init -exit -threads $(HANDOFF_THREADS) $(4) > $(abspath $(HANDOFF))/logs/$(1).log 2>&1 \
+	@HANDOFF_DIR=$(HANDOFF) NUM_THREADS=$(HANDOFF_THREADS) $(3) \
+	    /usr/bin/time -f "$(1) %e s %M kB" -o $(HANDOFF)/logs/$(1).time \
+	    openroad -no_init -exit -threads $(HANDOFF_THREADS) $(4) > $(HANDOFF)/logs/$(1).log 2>&1 \
 	    || { tail -n 30 $(HANDOFF)/logs/$(1).log; exit 1; }
 	@cat $(HANDOFF)/logs/$(1).time
 endef
@@ -51,19 +44,19 @@ endef
 # GDS
 # The flow's stream already merges the lanes and the SRAMs, so it is copied
 # once the check finds them placed with their shapes.
-$(HANDOFF)/fec_top.gds: $(HANDOFF_TOP)/final.gds $(HANDOFF)/fec_top.lef scripts/handoff_check.py
-	@$(call handoff_require,$(HANDOFF_TOP)/final.gds)
-	@$(HANDOFF_CHECK) gds --gds $(HANDOFF_TOP)/final.gds --lef $(HANDOFF)/fec_top.lef
-	cp $(HANDOFF_TOP)/final.gds $@
+$(HANDOFF)/fec_top.gds: $(TOP)/final.gds $(HANDOFF)/fec_top.lef scripts/handoff_check.py
+	@$(call handoff_require,$(TOP)/final.gds)
+	@$(HANDOFF_CHECK) gds --gds $(TOP)/final.gds --lef $(HANDOFF)/fec_top.lef
+	cp $(TOP)/final.gds $@
 
 # LEF
-$(HANDOFF)/fec_top.lef: $(HANDOFF_TOP)/final.odb flow/handoff_lef.tcl flow/antenna_figures.tcl scripts/handoff_check.py
-	$(call handoff_session,lef,$(HANDOFF_TOP)/final.odb,FLOW_LEVEL=fec_top,flow/handoff_lef.tcl)
-	@$(HANDOFF_CHECK) lef --lef $@ --rtl $(HANDOFF_RTL)
+$(HANDOFF)/fec_top.lef: $(TOP)/final.odb flow/handoff_lef.tcl flow/antenna_figures.tcl scripts/handoff_check.py
+	$(call handoff_session,lef,$(TOP)/final.odb,FLOW_LEVEL=fec_top,flow/handoff_lef.tcl)
+	@$(HANDOFF_CHECK) lef --lef $@ --rtl rtl/fec_top.v
 
 # SPEF, one extraction a level; the lane's is the one that its views come from
-$(HANDOFF_TOP_SPEF) &: $(HANDOFF_TOP)/final.odb flow/extract.tcl scripts/handoff_check.py
-	$(call handoff_session,extract_fec_top,$(HANDOFF_TOP)/final.odb,FLOW_LEVEL=fec_top EXTRACT_DIR=$(abspath $(HANDOFF)),flow/extract.tcl)
+$(HANDOFF_TOP_SPEF) &: $(TOP)/final.odb flow/extract.tcl scripts/handoff_check.py
+	$(call handoff_session,extract_fec_top,$(TOP)/final.odb,FLOW_LEVEL=fec_top EXTRACT_DIR=$(HANDOFF),flow/extract.tcl)
 	@$(HANDOFF_CHECK) spef --top fec_top --spef $(HANDOFF_TOP_SPEF)
 
 $(HANDOFF_LANE_SPEF) &: $(LANE_SPEF) scripts/handoff_check.py
@@ -83,28 +76,28 @@ handoff_corner = $(word 2,$(subst _, ,$(1)))
 .SECONDARY: $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/fec_top_$(set).arrivals $(HANDOFF)/raw/fec_top_$(set).lib \
     $(HANDOFF)/figures/routed_$(set).txt $(HANDOFF)/figures/raw_$(set).txt $(HANDOFF)/figures/check_$(set).txt)
 
-$(HANDOFF)/raw/fec_top_%.lib $(HANDOFF)/fec_top_%.arrivals: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP_SPEF) $(LANE_VIEWS) $(KIT)/kit.tcl \
+$(HANDOFF)/raw/fec_top_%.lib $(HANDOFF)/fec_top_%.arrivals: $(TOP)/final.odb $(HANDOFF_TOP_SPEF) $(LANE_VIEWS) $(KIT)/kit.tcl \
         constraints/fec_top.func.sdc constraints/fec_top.shift.sdc $(SDC_SHARED) flow/handoff_liberty.tcl
-	$(call handoff_session,liberty_$*,$(HANDOFF_TOP)/final.odb $(HANDOFF)/fec_top_$(call handoff_corner,$*).spef $(LANE_VIEWS), \
+	$(call handoff_session,liberty_$*,$(TOP)/final.odb $(HANDOFF)/fec_top_$(call handoff_corner,$*).spef $(LANE_VIEWS), \
 	    FLOW_LEVEL=fec_top HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*),flow/handoff_liberty.tcl)
 
 # Port figures of the routed top, with the lanes' views, and of each model
 # under the chip's copy of the constraints
-$(HANDOFF)/figures/routed_%.txt: $(HANDOFF_TOP)/final.v $(HANDOFF_TOP_SPEF) $(LANE_VIEWS) $(KIT)/kit.tcl \
+$(HANDOFF)/figures/routed_%.txt: $(TOP)/final.v $(HANDOFF_TOP_SPEF) $(LANE_VIEWS) $(KIT)/kit.tcl \
         constraints/fec_top.func.sdc constraints/fec_top.shift.sdc $(SDC_SHARED) scripts/port_figures.tcl
 	$(call port_figures,$@,fec_top,routed,$(call handoff_corner,$*),constraints/fec_top.$(call handoff_mode,$*).sdc, \
-	    FIGURES_NETLIST=$(HANDOFF_TOP)/final.v FIGURES_SPEF=$(HANDOFF)/fec_top_$(call handoff_corner,$*).spef \
+	    FIGURES_NETLIST=$(TOP)/final.v FIGURES_SPEF=$(HANDOFF)/fec_top_$(call handoff_corner,$*).spef \
 	    FIGURES_LIBS=$(LANE)/fec_lane_$(call handoff_corner,$*).lib)
 
 $(HANDOFF)/figures/raw_%.txt: $(HANDOFF)/raw/fec_top_%.lib $(HANDOFF)/fec_top.$$(call handoff_mode,$$*).sdc \
-        $(HANDOFF_TOP)/final.v scripts/port_figures.tcl
+        $(TOP)/final.v scripts/port_figures.tcl
 	$(call port_figures,$@,fec_top,model,$(call handoff_corner,$*),$(HANDOFF)/fec_top.$(call handoff_mode,$*).sdc, \
-	    FIGURES_NETLIST=$(HANDOFF_TOP)/final.v FIGURES_MODEL=$<)
+	    FIGURES_NETLIST=$(TOP)/final.v FIGURES_MODEL=$<)
 
 $(HANDOFF)/figures/check_%.txt: $(HANDOFF)/fec_top_%_late.lib $(HANDOFF)/fec_top_%_early.lib \
-        $(HANDOFF)/fec_top.$$(call handoff_mode,$$*).sdc $(HANDOFF_TOP)/final.v scripts/port_figures.tcl
+        $(HANDOFF)/fec_top.$$(call handoff_mode,$$*).sdc $(TOP)/final.v scripts/port_figures.tcl
 	$(call port_figures,$@,fec_top,model,$(call handoff_corner,$*),$(HANDOFF)/fec_top.$(call handoff_mode,$*).sdc, \
-	    FIGURES_NETLIST=$(HANDOFF_TOP)/final.v FIGURES_MODEL=$< FIGURES_MODEL_EARLY=$(HANDOFF)/fec_top_$*_early.lib)
+	    FIGURES_NETLIST=$(TOP)/final.v FIGURES_MODEL=$< FIGURES_MODEL_EARLY=$(HANDOFF)/fec_top_$*_early.lib)
 
 # Late and early libraries
 # dmd_ready's latest and earliest arrivals lie further apart than the derates
@@ -114,16 +107,16 @@ $(HANDOFF)/fec_top_%_late.lib: $(HANDOFF)/raw/fec_top_%.lib $(HANDOFF)/figures/r
         scripts/correct_model.py $(SDC_SHARED) scripts/handoff_check.py
 	$(VIEW_PYTHON) scripts/correct_model.py --raw $< --sdc $(SDC_SHARED) --output $@ --library fec_top_$*_late \
 	    --side late --routed $(HANDOFF)/figures/routed_$*.txt --model $(HANDOFF)/figures/raw_$*.txt
-	@$(HANDOFF_CHECK) lib --rtl $(HANDOFF_RTL) --lib $@
+	@$(HANDOFF_CHECK) lib --rtl rtl/fec_top.v --lib $@
 
 $(HANDOFF)/fec_top_%_early.lib: $(HANDOFF)/raw/fec_top_%.lib $(HANDOFF)/figures/routed_%.txt $(HANDOFF)/figures/raw_%.txt \
         scripts/correct_model.py $(SDC_SHARED) scripts/handoff_check.py
 	$(VIEW_PYTHON) scripts/correct_model.py --raw $< --sdc $(SDC_SHARED) --output $@ --library fec_top_$*_early \
 	    --side early --routed $(HANDOFF)/figures/routed_$*.txt --model $(HANDOFF)/figures/raw_$*.txt
-	@$(HANDOFF_CHECK) lib --rtl $(HANDOFF_RTL) --lib $@
+	@$(HANDOFF_CHECK) lib --rtl rtl/fec_top.v --lib $@
 
 # Netlists as signed off, scan chains in
-$(HANDOFF)/fec_top.v: $(HANDOFF_TOP)/final.v
+$(HANDOFF)/fec_top.v: $(TOP)/final.v
 	@$(call handoff_require,$<)
 	@test $$(grep -c '^ fec_lane u_lane[0-3] ' $<) -eq 4 || { echo "FAIL handoff: $< does not place fec_lane four times"; exit 1; }
 	@mkdir -p $(@D)
@@ -155,9 +148,9 @@ handoff-compare: $(filter %.txt,$(HANDOFF_COMPARE_SETS))
 # Fault case: release 1.0's func model at slow, written by write_timing_model
 # alone, must fail the comparison
 VIEWS_FAULT := tests/cases/views/fec_top_func_slow.lib
-check-views-fault: $(HANDOFF)/figures/routed_func_slow.txt $(HANDOFF)/fec_top.func.sdc $(HANDOFF_TOP)/final.v
+check-views-fault: $(HANDOFF)/figures/routed_func_slow.txt $(HANDOFF)/fec_top.func.sdc $(TOP)/final.v
 	$(call port_figures,$(HANDOFF)/fault/fec_top_func_slow.txt,fec_top,model,slow,$(HANDOFF)/fec_top.func.sdc, \
-	    FIGURES_NETLIST=$(HANDOFF_TOP)/final.v FIGURES_MODEL=$(VIEWS_FAULT))
+	    FIGURES_NETLIST=$(TOP)/final.v FIGURES_MODEL=$(VIEWS_FAULT))
 	@if $(VIEW_PYTHON) scripts/compare_figures.py --report $(HANDOFF)/fault/compare.txt \
 	        release_1.0_func_slow $(HANDOFF)/figures/routed_func_slow.txt $(HANDOFF)/fault/fec_top_func_slow.txt; then \
 	    echo "FAIL views fault: release 1.0's model passes the comparison"; exit 1; fi

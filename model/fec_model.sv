@@ -139,6 +139,20 @@ module fec_model
     int          open_kind;
     burst_t      open_burst;
 
+    // Discard counts, and the values that they have held
+    typedef struct {
+        realtime    start;
+        logic [7:0] discarded;
+        logic [7:0] unframed;
+    } count_entry_t;
+
+    logic [7:0]   discarded_count;
+    logic [7:0]   unframed_count;
+    logic [7:0]   discarded_before;
+    logic [7:0]   unframed_before;
+    count_entry_t count_history [$];
+    realtime      last_clk_time;
+
     // Burst buffer
     localparam int SLOT_FREE = 0;
     localparam int SLOT_WRITING = 1;
@@ -225,6 +239,7 @@ module fec_model
             channel = int'(beat[29:24]);
             if (channel >= CHANNELS || !config_table[channel].configured) begin
                 open_kind = OPEN_DISCARDED;
+                discarded_count++;
             end else begin
                 open_burst = '0;
                 open_burst.serial = serial;
@@ -239,6 +254,7 @@ module fec_model
                 open_kind = OPEN_STORED;
             end
         end else if (open_kind == OPEN_NONE) begin
+            unframed_count++;
             return;
         end
 
@@ -565,6 +581,23 @@ module fec_model
         end
     endtask
 
+    // A new entry whenever a count changes, kept for 20 us, long enough for any ring window
+    task automatic record_counts();
+        count_entry_t entry;
+        int last;
+        last = count_history.size() - 1;
+        if (last >= 0 && count_history[last].discarded == discarded_count && count_history[last].unframed == unframed_count) begin
+            return;
+        end
+        entry.start = $realtime;
+        entry.discarded = discarded_count;
+        entry.unframed = unframed_count;
+        count_history.push_back(entry);
+        while (count_history.size() > 2 && count_history[1].start < $realtime - 20000.0) begin
+            void'(count_history.pop_front());
+        end
+    endtask
+
     // Core reset: every unit and the configuration
     task automatic core_reset();
         port_full = 1'b0;
@@ -597,6 +630,11 @@ module fec_model
         for (int c = 0; c < CHANNELS; c++) begin
             config_table[c] = '0;
         end
+        discarded_count = 8'd0;
+        unframed_count = 8'd0;
+        discarded_before = 8'd0;
+        unframed_before = 8'd0;
+        record_counts();
         update_outputs();
     endtask
 
@@ -669,10 +707,12 @@ module fec_model
 
     // Register ring: segment and command
     // The crossing delay is the design's own within the 5-cycle answer, so these ages only place the
-    // model's execution inside that window. The bench never looks up a channel while its write is in flight.
+    // model's execution inside that window. The bench looks up a channel while its write is in flight only
+    // after it has measured the design's executing edge and handed it in (adopt_execute_edges).
     localparam int RING_REQUEST_AGE = 2;
     localparam int RING_RESPONSE_AGE = 4;
     localparam int RING_IDLE_AGE = 6;
+    localparam int RING_ANSWER_LIMIT = 5;
 
     logic [31:0] ring_segment;
     logic        ring_sync1;
@@ -688,6 +728,8 @@ module fec_model
     bit          ring_executed;
     bit          ring_cancel;
     logic [31:0] ring_response;
+    int          ring_execute_edges;
+    longint      ring_update_edge;
 
     // Outcomes that the specification leaves open, which the bench may adopt
     bit          alternate_valid;
@@ -698,6 +740,13 @@ module fec_model
     bit          ambiguous_valid;
     int          ambiguous_channel;
     channel_t    ambiguous_value;
+
+    // A read of channel 63 may take the counts at any clk edge from the update to the latest response,
+    // 5 ring cycles after it, so the bench accepts every pair that stood in that window
+    bit          count_window_valid;
+    realtime     count_window_start;
+    realtime     count_window_edge;
+    realtime     count_window_cut;
 
     function automatic logic [31:0] ring_word(input logic [1:0] status, input int channel, input channel_t value);
         return {status, 6'(channel), value.n, value.t, value.depth, value.trials, value.configured};
@@ -731,11 +780,22 @@ module fec_model
         return value;
     endfunction
 
+    function automatic bit count_read(input logic [31:0] command);
+        return command[31:30] == 2'd2 && command[29:24] == 6'd63;
+    endfunction
+
+    function automatic logic [31:0] count_word(input logic [7:0] discarded, input logic [7:0] unframed);
+        return {2'd1, 6'd63, discarded, 5'd0, unframed, 3'd0};
+    endfunction
+
     // Response of a command against a given channel value, and the value it leaves
     function automatic logic [31:0] command_response(input logic [31:0] command, input channel_t present, output channel_t updated);
         int channel;
         channel = int'(command[29:24]);
         updated = present;
+        if (count_read(command)) begin
+            return count_word(discarded_before, unframed_before);
+        end
         if (channel >= CHANNELS) begin
             return ring_word(2'd2, channel, '0);
         end
@@ -817,8 +877,11 @@ module fec_model
     task automatic ring_step();
         if (ring_busy) begin
             ring_age++;
-            if (ring_age == RING_REQUEST_AGE) begin
+            if (ring_age == RING_REQUEST_AGE && ring_execute_edges == 0) begin
                 ring_request = 1'b1;
+            end
+            if (ring_age == RING_ANSWER_LIMIT) begin
+                count_window_edge = last_clk_time;
             end
             if (ring_age == RING_RESPONSE_AGE) begin
                 if (!ring_executed) begin
@@ -836,30 +899,70 @@ module fec_model
             ring_age = 0;
             ring_command = ring_segment;
             ring_update_time = $realtime;
+            ring_update_edge = edge_count;
             ring_old_value = (int'(ring_segment[29:24]) < CHANNELS) ? config_table[int'(ring_segment[29:24])] : channel_t'('0);
             ring_request = 1'b0;
             ring_executed = 1'b0;
             ring_cancel = !core_active();
             alternate_valid = 1'b0;
             alternate_sets = 1'b0;
+            count_window_valid = count_read(ring_segment);
+            count_window_start = $realtime;
+            count_window_edge = -1.0;
+            count_window_cut = -1.0;
         end
         if (ring_shift) begin
             ring_segment = {ring_segment[30:0], ring_si};
         end
     endtask
 
+    // Whether a pair of counts stood just before some clk edge of the window. Entry i stands from its
+    // start to the next entry's start. A core reset in the window ends it, because a read that has not
+    // executed by then is cancelled.
+    function automatic bit counts_held(input logic [7:0] discarded, input logic [7:0] unframed);
+        realtime limit;
+        bit held;
+        limit = (count_window_edge >= 0.0) ? count_window_edge : last_clk_time;
+        if (count_window_cut >= 0.0 && count_window_cut < limit) begin
+            limit = count_window_cut;
+        end
+        held = 1'b0;
+        for (int i = 0; i < count_history.size(); i++) begin
+            if (count_history[i].start < limit
+                && (i == count_history.size() - 1 || count_history[i+1].start > count_window_start)
+                && count_history[i].discarded == discarded && count_history[i].unframed == unframed) begin
+                held = 1'b1;
+            end
+        end
+        return held;
+    endfunction
+
+    // Executing edge as clk edges after the update edge, which the bench measures on a read of 63.
+    // Zero returns to the model's own ages.
+    function automatic void adopt_execute_edges(input int edges);
+        ring_execute_edges = edges;
+    endfunction
+
     // The bench hands in every response it shifts out. An open outcome is adopted when the design chose it.
     function automatic bit ring_check(input logic [31:0] expected, input logic [31:0] observed);
         bit matched;
-        matched = (observed == expected);
-        if (!matched && alternate_valid && observed == alternate_word) begin
-            matched = 1'b1;
-            if (alternate_sets) begin
-                config_table[alternate_channel] = alternate_value;
+        bit done_allowed;
+        if (count_window_valid && expected[29:24] == 6'd63 && observed[31:30] == 2'd1) begin
+            done_allowed = expected[31:30] == 2'd1 || (alternate_valid && alternate_word[31:30] == 2'd1);
+            matched = done_allowed && observed == count_word(observed[23:16], observed[10:3])
+                      && counts_held(observed[23:16], observed[10:3]);
+        end else begin
+            matched = (observed == expected);
+            if (!matched && alternate_valid && observed == alternate_word) begin
+                matched = 1'b1;
+                if (alternate_sets) begin
+                    config_table[alternate_channel] = alternate_value;
+                end
             end
         end
         alternate_valid = 1'b0;
         alternate_sets = 1'b0;
+        count_window_valid = 1'b0;
         return matched;
     endfunction
 
@@ -899,6 +1002,7 @@ module fec_model
         ring_executed = 1'b1;
         alternate_valid = 1'b0;
         alternate_sets = 1'b0;
+        count_window_valid = 1'b0;
     end
 
     assign ring_so = ring_segment[31];
@@ -906,6 +1010,9 @@ module fec_model
     // Core clock domain
     always @(posedge clk) begin
         edge_count++;
+        last_clk_time = $realtime;
+        discarded_before = discarded_count;
+        unframed_before = unframed_count;
         // The lanes take the synchronized reset, which rises just after the edge that releases the core
         lane_reset_n = core_active();
         if (!rst_n) begin
@@ -924,6 +1031,10 @@ module fec_model
         if (ring_request && !ring_executed) begin
             ring_execute();
         end
+        if (ring_busy && !ring_executed && ring_execute_edges > 0 && edge_count == ring_update_edge + ring_execute_edges) begin
+            ring_execute();
+        end
+        record_counts();
         update_outputs();
     end
 
@@ -934,6 +1045,9 @@ module fec_model
         core_reset_fall = $realtime;
         if (ring_busy && !ring_executed) begin
             ring_cancel = 1'b1;
+        end
+        if (count_window_valid && count_window_cut < 0.0) begin
+            count_window_cut = $realtime;
         end
         ambiguous_valid = 1'b0;
         core_reset();
@@ -960,9 +1074,13 @@ module fec_model
         ring_executed = 1'b1;
         ring_cancel = 1'b0;
         ring_response = 32'd0;
+        ring_execute_edges = 0;
+        ring_update_edge = 0;
         alternate_valid = 1'b0;
         alternate_sets = 1'b0;
         ambiguous_valid = 1'b0;
+        count_window_valid = 1'b0;
+        last_clk_time = 0.0;
         head = '0;
         core_reset();
     end

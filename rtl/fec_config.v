@@ -17,6 +17,9 @@ module fec_config (
     output wire [7:0]  lookup_depth,
     output wire [1:0]  lookup_trials,
 
+    input  wire [7:0]  discarded_count,
+    input  wire [7:0]  unframed_count,
+
     input  wire        ring_alive,
     input  wire        request,
     input  wire [30:0] command,
@@ -179,13 +182,19 @@ module fec_config (
     // Response, loaded only at the executing edge
     wire [23:0] ring_fields = table_fields[24 * copy_channel +: 24];
     wire        done_write = copy_write & legal;
-    wire        refused = copy_write ? ~legal : (copy_channel >= 6'd48);
+    wire        counts_read = ~copy_write & (copy_channel == 6'd63);
+    wire        refused = copy_write ? ~legal : ((copy_channel >= 6'd48) & ~counts_read);
     wire [23:0] answer_fields = done_write ? write_fields : ring_fields;
+
+    // A read of channel 63 puts the discard counts in the n and depth fields.
+    // Its other fields come from the table, which reads zero there.
+    wire [7:0]  answer_length = counts_read ? discarded_count : answer_fields[7:0];
+    wire [7:0]  answer_depth = counts_read ? unframed_count : answer_fields[20:13];
 
     // Ring order: n, T, I, trial count, configured
     always @(posedge clk) begin
         if ((state == EXECUTE) & ring_running) begin
-            response <= {refused, answer_fields[7:0], answer_fields[12:8], answer_fields[20:13], answer_fields[22:21], answer_fields[23]};
+            response <= {refused, answer_length, answer_fields[12:8], answer_depth, answer_fields[22:21], answer_fields[23]};
         end
     end
 

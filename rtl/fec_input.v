@@ -36,7 +36,10 @@ module fec_input (
     output reg  [11:0] slot_channel,
     output reg  [13:0] slot_tag,
     output reg  [27:0] slot_received,
-    output reg  [3:0]  slot_fault
+    output reg  [3:0]  slot_fault,
+
+    output reg  [7:0]  discarded_count,
+    output reg  [7:0]  unframed_count
 );
 
     localparam FREE = 2'd0;
@@ -352,6 +355,34 @@ module fec_input (
             end else if (slot_open[1] & beat_last) begin
                 slot_received[27:14] <= single_received;
                 slot_fault[3:2] <= 2'd1;
+            end
+        end
+    end
+
+    // Discard counts
+    // A discarded burst is held open to its end, so that its later beats are
+    // not counted as unframed.
+    reg discarding;
+
+    wire discard_start = start & ~lookup_configured;
+    wire unframed = processed & ~beat_first & ~active & ~discarding;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            discarding <= 1'b0;
+            discarded_count <= 8'd0;
+            unframed_count <= 8'd0;
+        end else begin
+            if (start) begin
+                discarding <= ~lookup_configured & ~beat_last;
+            end else if (processed & beat_last) begin
+                discarding <= 1'b0;
+            end
+            if (discard_start) begin
+                discarded_count <= discarded_count + 8'd1;
+            end
+            if (unframed) begin
+                unframed_count <= unframed_count + 8'd1;
             end
         end
     end

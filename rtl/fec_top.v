@@ -51,6 +51,9 @@ module fec_top (
     wire [7:0]  lookup_depth;
     wire [1:0]  lookup_trials;
 
+    wire [7:0]  discarded_count;
+    wire [7:0]  unframed_count;
+
     wire        ring_request;
     wire [30:0] ring_command;
     wire        ring_acknowledge;
@@ -66,6 +69,8 @@ module fec_top (
         .lookup_t          (lookup_t),
         .lookup_depth      (lookup_depth),
         .lookup_trials     (lookup_trials),
+        .discarded_count   (discarded_count),
+        .unframed_count    (unframed_count),
         .ring_alive        (ring_node_rst_n),
         .request           (ring_request),
         .command           (ring_command),
@@ -135,7 +140,9 @@ module fec_top (
         .slot_channel      (slot_channel),
         .slot_tag          (slot_tag),
         .slot_received     (slot_received),
-        .slot_fault        (slot_fault)
+        .slot_fault        (slot_fault),
+        .discarded_count   (discarded_count),
+        .unframed_count    (unframed_count)
     );
 
     // Burst buffer

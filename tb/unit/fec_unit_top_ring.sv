@@ -70,7 +70,9 @@ module fec_unit_top_ring;
         .request           (request),
         .command           (command),
         .acknowledge       (acknowledge),
-        .response          (response)
+        .response          (response),
+        .discarded_count   (8'd0),
+        .unframed_count    (8'd0)
     );
 
     fec_ring_node u_ring_node (
@@ -121,6 +123,11 @@ module fec_unit_top_ring;
         logic [1:0] op = word[31:30];
         if (op == 2'd0 || op == 2'd3) begin
             return word;
+        end
+
+        // No beat reaches the discard counts here, so they read as zero
+        if (op == 2'd2 && channel == 63) begin
+            return {2'd1, 6'd63, 24'd0};
         end
         if (channel >= 48) begin
             return {2'd2, word[29:24], 24'd0};
