@@ -28,8 +28,8 @@ LANE_VIEWS := $(LANE)/fec_lane.lef $(LANE)/fec_lane_slow.lib $(LANE)/fec_lane_ty
     $(LANE)/views/compare.txt
 STITCH := flow/scan_stitch.tcl
 
-.PHONY: kit lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final lane-gds lane-abstract \
-        lane-eco top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds signoff check-kit \
+.PHONY: kit lane-synth lane-floorplan lane-gpl lane-spares lane-place lane-cts lane-route lane-final lane-gds lane-abstract \
+        lane-eco top-synth top-floorplan top-spares top-place top-cts top-route top-eco top-final top-gds signoff check-kit \
         signoff-lane signoff-top signoff-layout-checks signoff-parasitic-checks \
         ring-feeds check-ring-feeds \
         clean-lane clean-top FORCE
@@ -38,20 +38,22 @@ kit: $(KIT)/kit.tcl
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_pdn.odb
 lane-gpl: $(LANE)/3_gpl.odb
+lane-spares: $(LANE)/3_spares.odb
 lane-place: $(LANE)/3_place.odb $(LANE)/reports/place.png
 lane-cts: $(LANE)/4_cts.odb
 lane-route: $(LANE)/5_route.odb
 lane-eco: $(LANE)/5_eco.odb
-lane-final: $(LANE)/final.odb $(LANE)/reports/final.png
+lane-final: $(LANE)/final.odb $(LANE)/reports/final.png $(LANE)/reports/spares.png
 lane-gds: $(LANE)/final.gds
 lane-abstract: $(LANE_VIEWS)
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_pdn.odb
+top-spares: $(TOP)/3_spares.odb
 top-place: $(TOP)/3_place.odb $(TOP)/reports/place.png
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_eco.odb
-top-final: $(TOP)/final.odb $(TOP)/reports/final.png
+top-final: $(TOP)/final.odb $(TOP)/reports/final.png $(TOP)/reports/spares.png
 top-gds: $(TOP)/final.gds
 
 # Content stamps
@@ -70,8 +72,10 @@ sources.fec_lane.scan := flow/scan.tcl
 sources.fec_lane.pdn := flow/fec_lane.pdn.tcl
 sources.fec_lane.gpl := flow/global_place.tcl
 sources.fec_lane.stitch := flow/common.tcl $(wildcard $(STITCH))
+sources.fec_lane.spares := flow/spares.tcl flow/common.tcl flow/fec_lane.settings.tcl
 sources.fec_lane.place := flow/place.tcl
 sources.fec_lane.picture := flow/picture.py
+sources.fec_lane.marked := flow/marked_picture.py
 sources.fec_lane.cts := flow/cts.tcl flow/common.tcl flow/layer_rc.tcl flow/fec_lane.settings.tcl
 sources.fec_lane.route := flow/route.tcl flow/strap_tracks.tcl flow/fec_lane.settings.tcl
 sources.fec_lane.eco := flow/eco.tcl flow/strap_tracks.tcl flow/common.tcl flow/layer_rc.tcl flow/fec_lane.settings.tcl
@@ -88,8 +92,10 @@ sources.fec_top.scan := flow/scan.tcl
 sources.fec_top.pdn := flow/fec_top.pdn.tcl
 sources.fec_top.gpl := flow/global_place.tcl
 sources.fec_top.stitch := flow/common.tcl $(wildcard $(STITCH))
+sources.fec_top.spares := flow/spares.tcl flow/common.tcl flow/fec_top.settings.tcl
 sources.fec_top.place := flow/place.tcl
 sources.fec_top.picture := flow/picture.py
+sources.fec_top.marked := flow/marked_picture.py
 sources.fec_top.cts := flow/cts.tcl flow/common.tcl flow/layer_rc.tcl flow/fec_top.settings.tcl
 sources.fec_top.route := flow/route.tcl flow/strap_tracks.tcl flow/fec_top.settings.tcl
 sources.fec_top.eco := flow/eco.tcl flow/strap_tracks.tcl flow/common.tcl flow/layer_rc.tcl flow/fec_top.settings.tcl
@@ -114,6 +120,13 @@ define yosys_stage
 	    yosys -c flow/synth.tcl > $(1)/logs/synth.log 2>&1 \
 	    || { tail -n 30 $(1)/logs/synth.log; exit 1; }
 	@cat $(1)/logs/synth.time $(1)/reports/synth_summary.txt
+endef
+
+# The same picture with every spare marked
+define spares_picture
+	@klayout -b -r flow/marked_picture.py -rd layout=$(1)/final.def -rd picture=$(1)/reports/spares.png \
+	    -rd lefs="$$(cat $(KIT)/lefs.txt) $(2)" -rd width=$(3) -rd marked=$(1)/reports/spares.txt \
+	    > $(1)/logs/picture_spares.log 2>&1 || { cat $(1)/logs/picture_spares.log; exit 1; }
 endef
 
 define picture
@@ -165,7 +178,11 @@ $(LANE)/3_gpl.odb: $(LANE)/2_pdn.odb $(LANE)/stamps/gpl.sha256
 $(LANE)/3_stitch.odb: $(LANE)/3_gpl.odb $(LANE)/stamps/stitch.sha256
 	$(call stitch_stage,$(LANE),$(LANE_SDC))
 
-$(LANE)/3_place.odb $(LANE)/3_place.def &: $(LANE)/3_stitch.odb $(LANE)/stamps/place.sha256
+$(LANE)/3_spares.odb: $(LANE)/3_stitch.odb $(LANE)/stamps/spares.sha256
+	$(call openroad_stage,$(LANE),spares,$(LANE_SDC),,flow/spares.tcl)
+	@cat $(LANE)/reports/spares.reach.txt
+
+$(LANE)/3_place.odb $(LANE)/3_place.def &: $(LANE)/3_spares.odb $(LANE)/stamps/place.sha256
 	$(call openroad_stage,$(LANE),place,$(LANE_SDC),,flow/place.tcl)
 	@cat $(LANE)/reports/place.summary.txt
 
@@ -194,6 +211,9 @@ $(LANE)/final.gds: $(LANE)/final.def $(LANE)/stamps/stream.sha256
 $(LANE)/reports/final.png: $(LANE)/final.def $(LANE)/stamps/picture.sha256
 	$(call picture,$(LANE),,600,final,final)
 
+$(LANE)/reports/spares.png: $(LANE)/final.def $(LANE)/stamps/marked.sha256
+	$(call spares_picture,$(LANE),,600)
+
 # Lane views: mk/views.mk
 
 # Top level
@@ -216,7 +236,11 @@ $(TOP)/3_gpl.odb: $(TOP)/2_pdn.odb $(TOP)/stamps/gpl.sha256
 $(TOP)/3_stitch.odb: $(TOP)/3_gpl.odb $(TOP)/stamps/stitch.sha256
 	$(call stitch_stage,$(TOP),$(TOP_SDC))
 
-$(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_stitch.odb $(TOP)/stamps/place.sha256
+$(TOP)/3_spares.odb: $(TOP)/3_stitch.odb $(TOP)/stamps/spares.sha256
+	$(call openroad_stage,$(TOP),spares,$(TOP_SDC),,flow/spares.tcl)
+	@cat $(TOP)/reports/spares.reach.txt
+
+$(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_spares.odb $(TOP)/stamps/place.sha256
 	$(call openroad_stage,$(TOP),place,$(TOP_SDC),,flow/place.tcl)
 	@cat $(TOP)/reports/place.summary.txt
 
@@ -246,6 +270,9 @@ $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds $(TOP)/stamps/stream.sha256
 $(TOP)/reports/final.png: $(TOP)/final.def $(LANE)/fec_lane.lef $(TOP)/stamps/picture.sha256
 	$(call picture,$(TOP),$(abspath $(LANE)/fec_lane.lef),1600,final,final)
 
+$(TOP)/reports/spares.png: $(TOP)/final.def $(LANE)/fec_lane.lef $(TOP)/stamps/marked.sha256
+	$(call spares_picture,$(TOP),$(abspath $(LANE)/fec_lane.lef),1600)
+
 # Sign-off
 # Each run and each own check goes on after a failure, so that one pass shows
 # every miss, and the target fails at the end. With -j2 the lane's sign-off
@@ -259,7 +286,8 @@ SIGNOFF_RUN_JOBS ?= 4
 # together, since a release compares its figures with the record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS := build/signoff/status
-SIGNOFF_LAYOUT_CHECKS := check-fourstate-netlists check-tm2-spacing scan-shift check-floorplan-routed check-ring-feeds check-antenna-strict
+SIGNOFF_LAYOUT_CHECKS := check-fourstate-netlists check-tm2-spacing scan-shift check-floorplan-routed check-ring-feeds check-antenna-strict \
+    check-spares check-spares-faults check-spares-gds-fault
 SIGNOFF_PARASITIC_CHECKS := check-clock-slew check-flat check-flat-platform check-flat-fill
 SIGNOFF_PARTS := fec_lane fec_top layout_checks parasitic_checks
 SIGNOFF_NETLISTS := FOURSTATE_LANE_NETLIST=$(LANE)/final.v FOURSTATE_TOP_NETLIST=$(TOP)/final.v \
@@ -275,12 +303,12 @@ define signoff_checks
 	echo $$status > $(SIGNOFF_STATUS)/$(1)
 endef
 
-signoff-lane: $(LANE)/final.gds $(LANE)/reports/final.png $(LANE_VIEWS)
+signoff-lane: $(LANE)/final.gds $(LANE)/reports/final.png $(LANE)/reports/spares.png $(LANE_VIEWS)
 	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/fec_lane; status=0; \
 	signoff run signoff/fec_lane.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fec_lane || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)/fec_lane
 
-signoff-top: $(TOP)/final.gds $(TOP)/reports/final.png signoff-lane
+signoff-top: $(TOP)/final.gds $(TOP)/reports/final.png $(TOP)/reports/spares.png signoff-lane
 	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/fec_top; status=0; \
 	signoff run signoff/fec_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fec_top || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)/fec_top
@@ -347,3 +375,4 @@ clean-top:
 -include mk/antenna.mk
 -include mk/density.mk
 -include mk/handoff.mk
+-include mk/spares.mk

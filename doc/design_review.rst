@@ -423,13 +423,13 @@ on both routed levels and their GDS (``scripts/check_spares.tcl``).
        end and the gaps beside the buffer memories have no ungated clock net
        at all). A fix's flops would have no clock to join.
      - serious
-     - Every group has its own clock gate (``slgcp_1``) whose ``CLK`` is a
-       sink of the core clock, balanced by the tree builder, with ``GATE``
-       and ``SCE`` tied low and ``GCLK`` open. A fix clocks its flops from
-       ``GCLK`` and gives ``GATE`` a constant one or the registers' enable.
-     - Spare check (each group's gate on an ungated leaf of ``clk``), the
-       clock-pin slew check and sign-off's clock checks, which include the
-       gates' clock pins.
+     - Every group has its own clock gate (``slgcp_1``) on the core clock,
+       held open, whose ``GCLK`` clocks the group's flops in the base
+       design, so the tree builder balances that branch. A fix keeps the
+       gate open or gives ``GATE`` the registers' enable.
+     - Spare check (each gate on the tree of ``clk``, each spare flop
+       clocked from its own gate), the clock-pin slew check and sign-off's
+       clock checks, which include the gates' and flops' clock pins.
    * - DR-34
      - The rule took trunk nets too, and at some points they were the only
        candidates. At lane point (125, 651) the only one arrives 1.19 ns
@@ -439,7 +439,7 @@ on both routed levels and their GDS (``scripts/check_spares.tcl``).
      - serious
      - Fixed with DR-33: a fix's flops are clocked from the group's gate,
        which sits on a leaf like any other sink. The plan forbids trunk nets.
-     - Spare check (the gate's clock net drives no tree buffer).
+     - Spare check (each spare flop clocked from its own group's gate).
    * - DR-35
      - At the top no reset net with a free slot lies within 300 µm of five
        points, and no scan-enable net of three. Near (3017, 1889) every one of
@@ -492,3 +492,15 @@ on both routed levels and their GDS (``scripts/check_spares.tcl``).
      - None. A wrong constant is one of the planned fixes, so the reach
        counts tie cells too, and the two groups cost 76 cells.
      - Spare check (reach over every placed logic cell).
+
+The first builds of the lane with spares (run r20) showed one more fault of
+the same kind, which the cases above did not reach. The tree builder balances
+a clock gate by the latency of the branch behind it, and a branch that the
+timer cannot see is balanced as if it were empty. With ``GCLK`` open the spare
+gates' clock pins arrived anywhere from 0.66 to 3.51 ns at slow, and with
+``GCLK`` on the spare flops but ``GATE`` tied low every spare gate sat behind a
+chain of about 28 delay buffers (``sg13g2_buf_16``) at 3.41 to 3.60 ns, against
+0.76 to 1.76 ns for the design's own 35 gates (placement estimate). The gate
+is now held open by the group's ``tiehi``, so the timer sees the spare flops as
+registers of ``clk``, and the spare check compares their clock arrival with
+the design's flops (``clock/latency``).

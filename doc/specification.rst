@@ -387,16 +387,17 @@ Cell                 Count  Use in a fix
 ``slgcp_1``          1      the group's clock gate
 ``buf_2``            2      taps of the core reset and of the scan enable
 ``tielo``            10     input ties, fanout 7 at most, free slots as constants
-``tiehi``            1      a spare constant one, output open
+``tiehi``            1      the clock gate's enable, free slots as constants
 ===================  =====  ===================================================
 
 In the base design every input of a gate or flop is tied low and every output
-is open. A spare flop therefore sits in reset with its clock held low, so it
-has a known state in simulation and draws no switching power. The tie cells of
-the flops are separate from those of the gates. The clock gate and the two
-taps are the exceptions, and are described under Flops in a fix. Every cell of
-a group carries the name prefix ``spare_`` and the group's number
-(``spare_07_nand2_2_1``), so that scripts find the spares by name.
+is open, except for the clocks and the taps described under Flops in a fix. A
+spare flop is clocked but held in reset, so it has a known state in simulation
+and its output never switches. Its clock pin does switch, and the power
+figures include it. The tie cells of the flops are separate from those of the
+gates. Every cell of a group carries the name prefix ``spare_`` and the
+group's number (``spare_07_nand2_2_1``), so that scripts find the spares by
+name.
 
 Reach
 ~~~~~
@@ -473,21 +474,26 @@ lies along a strip 18 times as long as it is high. The two gaps at the ends of
 the memory row hold few cells (mostly tie cells of the memories' inputs), but
 a wrong constant is one of the planned fixes, so the reach counts them too. No
 group lies under a keep-out or in a channel between lanes, and the four lanes
-are one hardened block, so they hold the same spares.
+are one hardened block, so they hold the same spares. In all the block holds
+4 x 798 + 722 = 3,914 cells of spare groups.
 
 Flops in a fix
 ~~~~~~~~~~~~~~
 
 The clock tree's cells have a fanout limit of 8, and a flop behind a clock
 gate is clocked only while that gate is open. A fix's flops therefore take
-their clock from the group's own clock gate. In the base design its ``CLK`` is
-a sink of the core clock ``clk``, which the tree builder balances with every
-other sink, its ``GATE`` and ``SCE`` are tied low and ``GCLK`` is open. In a
-fix ``GCLK`` clocks up to the group's 4 flops, and ``GATE`` takes a spare
-constant one, or the enable of the registers that the fix replaces. The flops
-then see the latency of any gated leaf, which is what hold and setup of the
-base assume. A fix never hangs a flop on a trunk net, which arrives up to
-1.3 ns before the leaves at slow.
+their clock from the group's own clock gate, which is wired in the base
+design. Its ``CLK`` is on the core clock ``clk``, its ``GCLK`` drives the
+``CLK`` pins of the group's 4 flops, its ``GATE`` is on the group's ``tiehi``
+and its ``SCE`` is tied low, so the gate is open. The tree builder builds and
+balances that branch like every gated branch of the design, so the spare
+flops' clock pins sit at the latency of the design's flops. The gate is held
+open because the tree builder balances a closed gate as if it had no sinks:
+with ``GATE`` tied low the first build delayed every spare gate by a chain of
+delay buffers to about 3.5 ns at slow, against 0.8 to 1.8 ns for the design's
+own gates. In a fix ``GATE`` keeps its ``tiehi``, or takes the enable of the
+registers that the fix replaces. A fix never hangs a flop on a trunk net of the
+tree, which arrives up to 1.3 ns before the leaves at slow.
 
 The two ``buf_2`` taps carry the core reset and the scan enable into every
 group. Their inputs join the nets that drive the design's ``RESET_B`` and
@@ -498,8 +504,9 @@ scan-enable tap. Each new flop is spliced into the nearest chain of the core
 clock between two chain flops (the earlier flop's ``Q`` to its ``SCD``, its
 ``Q`` to the later flop's ``SCD``). A chain of ``ring_clk`` never takes one.
 The scan shift check then takes the chain's new length from the fix's chain
-listing. In the base design no spare flop is on a clock, reset or scan-enable
-net, and none is in a chain.
+listing. In the base design the spare flops' clock pins are on their group's
+gated branch and nothing else of theirs is on a clock, reset or scan-enable
+net. None is in a chain.
 
 Flow
 ~~~~
@@ -509,10 +516,14 @@ that stitching never sees the spare flops. It places each group's cells as one
 block on legal sites at the group's grid point and fixes them there, then
 legalizes the logic around them, and fails if a cell lies more than 30 µm from
 its point or a logic cell more than D from its nearest group. The later stages
-move logic cells, so the spare check measures D again on the routed level.
+move logic cells, so the spare check measures D again on the routed level. It
+also times the tree there and wants every spare flop's clock to arrive within
+the spread of the design's flops on ``clk``, widened by the SDC's hold
+uncertainty of 0.05 ns.
+
 The combinational spares, the tie cells and the tie nets are marked
 ``dont_touch``, so that no repair stage resizes, buffers or removes them. The
-flops, the clock gate and the taps are left free, since the tree builder and
-the repair of the reset and scan-enable nets reconnect their inputs (and the
-tree builder stops on a ``dont_touch`` flop). The stage writes the list of
-spares with their group, cell and place to ``reports/spares.txt``.
+flops, the clock gate, its branch and the taps are left free, since the tree
+builder and the repair of the reset and scan-enable nets reconnect their pins
+(and the tree builder stops on a ``dont_touch`` flop). The stage writes the
+list of spares with their group, cell and place to ``reports/spares.txt``.

@@ -32,6 +32,25 @@ set pdn(memory_strap_spacing) 2.0
 set pdn(memory_strap_pitch) 18.0
 set pdn(memory_strap_offset) 4.0
 
+# Spare cells
+# One group of the plan's mix on each grid point of the logic area, placed
+# after the chains are stitched. The group's clock gate (its clock pin, output,
+# the flops' clock pin and its enable) clocks the group's flops. It is held
+# open, since the tree builder balances a closed gate's branch as if it had no
+# sinks and delays it by up to 1.7 ns (r20).
+set spare(prefix) spare_
+set spare(cells) {sg13g2_sdfrbpq_2 4 sg13g2_nand2_2 3 sg13g2_nor2_2 2 sg13g2_inv_2 3 sg13g2_a21oi_2 2
+    sg13g2_o21ai_1 2 sg13g2_xor2_1 2 sg13g2_xnor2_1 2 sg13g2_mux2_2 2 sg13g2_and2_2 1 sg13g2_buf_4 1}
+set spare(clock_gate) {sg13g2_slgcp_1 CLK GCLK CLK GATE}
+set spare(clock_port) clk
+set spare(tap) {sg13g2_buf_2 A}
+set spare(tie_low) {sg13g2_tielo L_LO}
+set spare(tie_high) {sg13g2_tiehi L_HI}
+set spare(tie_fanout) 7
+set spare(reach) 290.0
+set spare(radius) 30.0
+set spare(min_width) 20.0
+
 # Placement
 set place(density) 0.75
 set place(timing_driven) 1

@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_checkpoint 3_stitch
+open_checkpoint 3_spares
 
 # Electrical repair
 estimate_parasitics -placement

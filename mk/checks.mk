@@ -81,12 +81,14 @@ check-floorplan-routed:
 CI_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CI_STEPS := kit lane-gpl signoff-bench-lane signoff-bench-top top-synth check-kit signoff-early-lane \
             signoff-layout-lane check-floorplan-lane check-floorplan-faults signoff-early-top \
-            check-fourstate check-own-cases scan-shift-lane
+            check-fourstate check-own-cases scan-shift-lane lane-spares check-spares-placed check-spares-faults
 CI_JOBS ?= 4
 
 ci-check-kit ci-lane-gpl ci-top-synth: ci-kit
 ci-signoff-early-lane ci-signoff-layout-lane ci-check-floorplan-lane ci-check-floorplan-faults ci-scan-shift-lane: ci-lane-gpl
 ci-signoff-early-top: ci-top-synth
+ci-lane-spares: ci-lane-gpl
+ci-check-spares-placed ci-check-spares-faults: ci-lane-spares
 
 ci-%:
 	@mkdir -p $(CI_LOG)

@@ -155,3 +155,24 @@ check-views-fault: $(HANDOFF)/figures/routed_func_slow.txt $(HANDOFF)/fec_top.fu
 	        release_1.0_func_slow $(HANDOFF)/figures/routed_func_slow.txt $(HANDOFF)/fault/fec_top_func_slow.txt; then \
 	    echo "FAIL views fault: release 1.0's model passes the comparison"; exit 1; fi
 	@echo "ok   views fault: release 1.0's model fails the comparison"
+
+# Outline and pins of both abstracts against an earlier release's, whose LEFs
+# are given by path (the lane's from its build, the top's from its hand-off)
+.PHONY: check-lef-pins check-lef-pins-fault
+check-lef-pins: $(LANE)/fec_lane.lef $(HANDOFF)/fec_top.lef
+	@test -n "$(LEF_REFERENCE_LANE)" -a -n "$(LEF_REFERENCE_TOP)" \
+	    || { echo "FAIL lef pins: LEF_REFERENCE_LANE and LEF_REFERENCE_TOP must name the earlier release's LEFs"; exit 1; }
+	@status=0; \
+	$(HANDOFF_PYTHON) scripts/compare_lef_pins.py $(LEF_REFERENCE_LANE) $(LANE)/fec_lane.lef || status=1; \
+	$(HANDOFF_PYTHON) scripts/compare_lef_pins.py $(LEF_REFERENCE_TOP) $(HANDOFF)/fec_top.lef || status=1; \
+	exit $$status
+
+# The comparison must fail on one pin moved by a track
+check-lef-pins-fault: $(LANE)/fec_lane.lef
+	@mkdir -p build/checks
+	awk '!done && /^ *RECT / {$$2 = sprintf("%.3f", $$2 + 0.48); $$4 = sprintf("%.3f", $$4 + 0.48); done = 1} {print}' \
+	    $(LANE)/fec_lane.lef > build/checks/fec_lane.moved_pin.lef
+	! $(HANDOFF_PYTHON) scripts/compare_lef_pins.py $(LANE)/fec_lane.lef build/checks/fec_lane.moved_pin.lef \
+	    > build/checks/moved_pin.log
+	grep -q "^FAIL lef pins: 1 differences" build/checks/moved_pin.log
+	@echo "LEF pin comparison fails on a moved pin"

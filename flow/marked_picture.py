@@ -1,4 +1,4 @@
-# Layout picture of the ECO: the top's picture with every cell that the ECO added marked
+# Layout picture with listed cells marked (spares, or the cells of an ECO)
 import os
 import pya
 
@@ -16,23 +16,25 @@ view.clear_layers()
 cells = view.cellview(0).layout()
 top = view.cellview(0).cell
 
-# Markers of 12 um at the added cells, large enough to show at the picture's scale
-marker = cells.layer(pya.LayerInfo(1000, 0, "ECO"))
+# Markers of 12 um at the listed cells, large enough to show at the picture's
+# scale. Each line of the list ends with the cell's x and y in um.
+marker = cells.layer(pya.LayerInfo(1000, 0, "MARKED"))
 half = int(6.0 / cells.dbu)
-with open(added) as handle:
+with open(marked) as handle:
     for line in handle:
         fields = line.split()
-        if len(fields) == 4:
-            x = int(float(fields[2]) / cells.dbu)
-            y = int(float(fields[3]) / cells.dbu)
-            top.shapes(marker).insert(pya.Box(x - half, y - half, x + half, y + half))
+        if len(fields) < 3 or line.startswith("#"):
+            continue
+        x = int(float(fields[-2]) / cells.dbu)
+        y = int(float(fields[-1]) / cells.dbu)
+        top.shapes(marker).insert(pya.Box(x - half, y - half, x + half, y + half))
 
 # Colour, then dither pattern (0 solid, 1 hollow)
 styles = {
     "OUTLINE": ("#7f9cc4", 0),
     "TopMetal1": ("#d9822b", 1),
     "TopMetal2": ("#a14a1f", 1),
-    "ECO": ("#e0007a", 0),
+    "MARKED": ("#e0007a", 0),
 }
 for index in cells.layer_indexes():
     info = cells.get_info(index)

@@ -175,12 +175,12 @@ is not committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: benches, coverage and mutants at both levels, the ECO's lock, design and bench on the patched copy, the lane flow through global placement with its scan shift, early constraint checks, the floorplan check and the project's own checks |
-| `make -j2 signoff` | every level from the RTL to GDS, release 1.0.2's top and the ECO on it, then `signoff` on fec_lane, fec_top and fec_top_eco1 and the project's own checks on both tops' final netlists and layouts (about 2 hours; never run it with `-n`). `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` (not both in one run) |
-| `make eco1` | the release 1.1 ECO on release 1.0.2's routed top, in `build/fec_top_eco1` (`doc/eco.rst`): the patched copy, its synthesis, the changed cones, placement, clock, scan and routing, repair, fill and GDS |
-| `make eco1-frozen`, `make check-eco1-frozen` | write, or compare with the committed one, the ECO's frozen exceptions `signoff/fec_top_eco1.frozen.toml` from the ECO stage's lists |
-| `make handoff` | the hand-off views of release 1.1's `fec_top` into `build/handoff` from the ECO's and the lane's final databases (`doc/integration.rst`, Views), with `handoff-compare` (both levels' timing views against their routed levels, failing on any figure over 1 ps optimistic) and `check-views-fault` (release 1.0's model must fail it) |
-| `make density-report` | the kit's density deck on release 1.0.2's top GDS, or on release 1.1's with `DENSITY_GDS=build/fec_top_eco1/build/fec_top/final.gds`, reported by layer and rule (the block is delivered without fill) |
+| `make ci` | the test command: benches, coverage and mutants at both levels, the lane flow through global placement and its spare stage with its scan shift, early constraint checks, the floorplan check, the spare check on the placed lane with its two faults, and the project's own checks |
+| `make -j2 signoff` | both levels from the RTL to GDS, then `signoff` on fec_lane and fec_top and the project's own checks on their final netlists and layouts, the spare check included (about 1.5 hours; never run it with `-n`). `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` (not both in one run) |
+| `make check-spares` | the spare check on both routed levels and their GDS (`scripts/check_spares.tcl`, `scripts/check_spares_gds.py`); `check-spares-faults` shows it failing on a removed spare and on a spare input joined to the logic, `check-spares-gds-fault` on a spare one site away in the GDS |
+| `make handoff` | the hand-off views of `fec_top` into `build/handoff` from both levels' final databases (`doc/integration.rst`, Views), with `handoff-compare` (both levels' timing views against their routed levels, failing on any figure over 1 ps optimistic) and `check-views-fault` (release 1.0's model must fail it) |
+| `make check-lef-pins` | both LEFs' outline and pins against an earlier release's (`LEF_REFERENCE_LANE`, `LEF_REFERENCE_TOP`); `check-lef-pins-fault` shows it failing on a moved pin |
+| `make density-report` | the kit's density deck on the top's GDS, reported by layer and rule (the block is delivered without fill) |
 | `make check-flat-fill` | the chip's case: flat timing on the PDK's own views with every capacitance of sign-off's extraction scaled by the fill budget `FLAT_FILL_BUDGET` (1.05); a part of `make signoff`, and `check-flat-fill-fault` shows it failing at 3.0 |
 | `make flat-fill-estimate` | flat timing on sign-off's views with every capacitance scaled by `FLAT_FILL_SCALE` (default 1.10) |
 | `make lane-final lane-abstract top-final` | both levels to routed databases and GDS, through the routed repair stage (`lane-eco`, `top-eco`); `lane-abstract` writes the lane's corrected views and checks them against the routed lane |
