@@ -330,3 +330,9 @@ r15, rounded up. The repair at global route and the ECO stage aim at it
 sign-off does, on the extracted level with the SDC's derates and uncertainty.
 The lane keeps 0.0 ns. ``make check-flat-fill`` times the chip's case in both
 modes (setup at slow, hold at fast) in the parasitic part of ``make signoff``.
+
+The target sets the worst case, not every case. In release 1.2 (run r21) the
+top's repair met it (+0.613 ns at sign-off), and the chip's case kept
++0.160 ns at the same kinds of endpoint: the third buffer memory's enable
+lost 0.45 ns and the burst queue's level counter 0.43 ns. Release 1.0.2 kept
++0.402 ns only because its worst losers had slack to spare.

@@ -48,6 +48,11 @@ west end near the ring pins. The outer lanes have their port corners about
 1 mm from dispatch. Every lane port is registered inside the lane and every
 lane bus is registered at the top as well, so that distance takes a full cycle.
 
+Both levels carry spare-cell groups on a grid over their logic area, placed
+after global placement and kept out of every keep-out and of the channels
+between the lanes (:doc:`specification`, Spare cells). At the top that is 14
+groups along the strip and one in each gap beside the memories.
+
 Lane
 ----
 

@@ -11,10 +11,12 @@ Views
 -----
 
 ``make handoff`` builds every view into ``build/handoff`` from the final
-databases of both levels and the installed tools, and checks each one. For
-release 1.1 the top's views come from the ECO's database
-(``build/fec_top_eco1/build/fec_top``, :doc:`eco`) and the lane's are release
-1.0.2's.
+databases of both levels and the installed tools, and checks each one. The
+figures below are release 1.2's from run r21, the ``--record`` run of the
+release's content, unless a table names another run. The release run r22
+built the same lane and a top that parts from r21's at the global route, with
++0.673 ns of setup and +0.055 ns of hold at sign-off against r21's +0.613 and
++0.064 ns (``runs/r22_release.rst``).
 
 =========  ====================================================================
 View       Contents
@@ -90,10 +92,10 @@ together.
 corner, the top's pairs under the copies of the SDC and the lanes' views
 under the lane's own constraints, and fails where any figure is more than
 1 ps optimistic. ``make handoff`` runs it, and shows release 1.0's model,
-which the generator alone wrote, failing it by up to 2.96 ns at ``rst_n``
-against this release's routed top (run r16).
+which the generator alone wrote, failing it by up to 2.99 ns against this
+release's routed top (run r21).
 
-.. list-table:: Views against the routed levels, run r16 (ps; no figure is optimistic by more than 0.2 ps)
+.. list-table:: Views against the routed levels, run r21 (ps; no figure is optimistic by more than 0.2 ps)
    :header-rows: 1
 
    * - Views
@@ -103,7 +105,7 @@ against this release's routed top (run r16).
    * - ``fec_lane`` views
      - func
      - 348
-     - 1,280 / 785 / 506 (``rst_n``), other pins 1.1
+     - 1,711 / 1,103 / 751 (``rst_n``), other pins 1.1
    * - ``fec_lane`` views
      - shift
      - 346
@@ -115,14 +117,15 @@ against this release's routed top (run r16).
    * - ``fec_top`` pairs
      - shift
      - 533
-     - 5.7 / 2.6 / 1.6 (``rst_n``), other pins 1.1
+     - 10.5 / 5.8 / 4.7 (``rst_n``), other pins 1.1
 
 The lanes' views, with which the top is built and signed off, are written the
 same way from the routed lane, one library a corner for both modes and both
 analyses, since sign-off reads one. The lane's ``rst_n`` is a synchronous
 input in the functional mode and a latency-free bound in shift, where the
 top's ``rst_n`` pin reaches it directly, so its arc carries the shift
-reading and is 1.28 ns pessimistic in the functional mode at slow.
+reading and is 1.71 ns pessimistic in the functional mode at slow (1.28 ns in
+release 1.0.2).
 In run r15 the top's path from ``u_core_reset`` to the lanes kept 2.00 ns
 of setup slack with it.
 
@@ -144,7 +147,9 @@ are set aside, and differs otherwise only in three more TopMetal1
 obstructions outside the ring (a wire of ``scan_in[1]`` and its two vias at
 x = 0.82 to 2.46 µm, y = 1,511.18 to 1,527.10 µm). Release 1.1's hand-off LEF
 (run r18) is byte for byte the one that the same script writes from release
-1.0.2's routed top, antenna figures included.
+1.0.2's routed top, antenna figures included. Release 1.2's LEF has release
+1.1's outline and every pin shape for shape (``make check-lef-pins`` against
+r19's LEFs, run r21), and the antenna figures of its own routing.
 
 The 111 pins on the north edge stand on Metal4 at a pitch of 1.44 µm, with
 their centres at y = 2,093.62 µm. They form one row from x = 1,966.08 to
@@ -205,86 +210,69 @@ for hold, with 5% OCV and setup uncertainties of 0.3 ns on ``clk`` and 1.5 ns
 on ``ring_clk`` (50 ps for hold).
 
 The insertion delay below runs from the clock pin of ``fec_top`` to the
-registers, flat through the lanes, on run r16's routed layout (the layout of
-release 1.0.2) and sign-off's
-extraction (``scripts/integration_figures.py``). The port registers are the
-first register behind each input and the last ahead of each output. Each
-register's figure is the middle of its early and late arrival with 5% OCV.
-The two modes give the same figures.
+registers, flat through the lanes, on release 1.2's routed layout of run r21
+and sign-off's extraction
+(``scripts/integration_figures.py``). The port registers are the first
+register behind each input and the last ahead of each output. Each register's
+figure is the middle of its early and late arrival with 5% OCV, and the skew
+is the largest less the smallest.
 
-.. list-table:: Clock insertion delay, run r16 (ns)
-   :header-rows: 1
+.. table:: Clock insertion delay (ns)
 
-   * - Clock
-     - Corner
-     - Registers
-     - Count
-     - Min
-     - Mean
-     - Max
-     - Skew
-   * - ``clk``
-     - slow
-     - port registers
-     - 190
-     - 3.115
-     - 3.332
-     - 3.709
-     - 0.594
-   * - ``clk``
-     - slow
-     - all, lanes included
-     - 19,792
-     - 2.932
-     - 3.360
-     - 3.757
-     - 0.825
-   * - ``clk``
-     - typical
-     - port registers
-     - 190
-     - 1.990
-     - 2.120
-     - 2.348
-     - 0.358
-   * - ``clk``
-     - fast
-     - port registers
-     - 190
-     - 1.382
-     - 1.469
-     - 1.615
-     - 0.234
-   * - ``clk``
-     - fast
-     - all, lanes included
-     - 19,792
-     - 1.287
-     - 1.486
-     - 1.635
-     - 0.348
-   * - ``ring_clk``
-     - slow
-     - all registers
-     - 73
-     - 0.547
-     - 0.553
-     - 0.557
-     - 0.010
-   * - ``ring_clk``
-     - fast
-     - all registers
-     - 73
-     - 0.227
-     - 0.230
-     - 0.233
-     - 0.006
+   ============  ===========  ======  =============================  =====  =====  =====  =====  =====
+   Clock         Mode         Corner  Registers                      Count  Min    Mean   Max    Skew
+   ============  ===========  ======  =============================  =====  =====  =====  =====  =====
+   ``clk``       func         slow    port registers                 190    3.662  3.879  4.120  0.458
+   ``clk``       func         slow    top registers                  3285   3.744  3.985  4.380  0.635
+   ``clk``       func         slow    all registers, lanes included  20221  3.457  3.829  4.380  0.923
+   ``clk``       shift        slow    port registers                 189    3.662  3.879  4.120  0.458
+   ``clk``       shift        slow    top registers                  3285   3.744  3.985  4.380  0.635
+   ``clk``       shift        slow    all registers, lanes included  20221  3.457  3.829  4.380  0.923
+   ``clk``       func         typ     port registers                 190    2.334  2.470  2.635  0.301
+   ``clk``       func         typ     top registers                  3285   2.377  2.539  2.793  0.415
+   ``clk``       func         typ     all registers, lanes included  20221  2.219  2.459  2.793  0.574
+   ``clk``       shift        typ     port registers                 189    2.334  2.470  2.635  0.301
+   ``clk``       shift        typ     top registers                  3285   2.377  2.539  2.793  0.415
+   ``clk``       shift        typ     all registers, lanes included  20221  2.219  2.459  2.793  0.574
+   ``clk``       func         fast    port registers                 190    1.620  1.717  1.826  0.206
+   ``clk``       func         fast    top registers                  3285   1.636  1.759  1.932  0.296
+   ``clk``       func         fast    all registers, lanes included  20221  1.532  1.705  1.932  0.400
+   ``clk``       shift        fast    port registers                 189    1.620  1.717  1.826  0.206
+   ``clk``       shift        fast    top registers                  3285   1.636  1.759  1.932  0.296
+   ``clk``       shift        fast    all registers, lanes included  20221  1.532  1.705  1.932  0.400
+   ``ring_clk``  func, shift  slow    port registers                 66     0.546  0.549  0.553  0.007
+   ``ring_clk``  func, shift  slow    top registers                  73     0.546  0.549  0.553  0.007
+   ``ring_clk``  func, shift  slow    all registers, lanes included  73     0.546  0.549  0.553  0.007
+   ``ring_clk``  func, shift  typ     port registers                 66     0.342  0.345  0.348  0.006
+   ``ring_clk``  func, shift  typ     top registers                  73     0.342  0.346  0.348  0.006
+   ``ring_clk``  func, shift  typ     all registers, lanes included  73     0.342  0.346  0.348  0.006
+   ``ring_clk``  func, shift  fast    port registers                 66     0.224  0.227  0.231  0.006
+   ``ring_clk``  func, shift  fast    top registers                  73     0.224  0.228  0.231  0.006
+   ``ring_clk``  func, shift  fast    all registers, lanes included  73     0.224  0.228  0.231  0.006
+   ============  ===========  ======  =============================  =====  =====  =====  =====  =====
 
-The port budgets count from a register near the mean arrival at the top's own
-registers, 3.436 ns at slow, 2.184 ns at typical and 1.506 ns at fast on
-``clk``, and 0.553, 0.349 and 0.230 ns on ``ring_clk`` (run r16). The chip's tree
-should balance the ``clk`` pin against the demodulator's and the MAC's
-registers by that delay.
+The port budgets count from the register that the SDC picks nearest the mean
+arrival at the top's own registers, 3.986 ns at slow, 2.539 ns at typical and
+1.759 ns at fast on ``clk``, and 0.549, 0.345 and 0.228 ns on ``ring_clk``
+(run r21). The chip's tree should balance the ``clk`` pin against the
+demodulator's and the MAC's registers by that delay. The last column below is
+the port register farthest from that register's arrival.
+
+.. table:: Origin of the port budgets (ns)
+
+   ============  ===========  ======  ===========================================  =======  ========  ======================
+   Clock         Mode         Corner  Reference register                           Arrival  Top mean  Farthest port register
+   ============  ===========  ======  ===========================================  =======  ========  ======================
+   ``clk``       func         slow    ``u_config.entry[25].fields[13]$_DFF_PN0_``  3.986    3.985     0.323
+   ``clk``       shift        slow    ``u_config.entry[25].fields[13]$_DFF_PN0_``  3.986    3.985     0.323
+   ``clk``       func         typ     ``u_config.entry[0].fields[3]$_DFF_PN0_``    2.539    2.539     0.205
+   ``clk``       shift        typ     ``u_config.entry[0].fields[3]$_DFF_PN0_``    2.539    2.539     0.205
+   ``clk``       func         fast    ``u_collect.u_bursts.entries[593]$_DFF_P_``  1.759    1.759     0.139
+   ``clk``       shift        fast    ``u_collect.u_bursts.entries[593]$_DFF_P_``  1.759    1.759     0.139
+   ``ring_clk``  func, shift  slow    ``u_ring_node.segment[12]$_DFFE_PN0P_``      0.549    0.549     0.004
+   ``ring_clk``  func, shift  typ     ``u_ring_node.segment[8]$_DFFE_PN0P_``       0.345    0.346     0.003
+   ``ring_clk``  func, shift  fast    ``u_ring_node.segment[6]$_DFFE_PN0P_``       0.228    0.228     0.004
+   ============  ===========  ======  ===========================================  =======  ========  ======================
 
 Resets
 ------
@@ -308,15 +296,14 @@ meets a burst in flight, are given in :doc:`interface` (Register ring). The
 node's commands cross into ``clk`` through two-flop synchronizers in both
 directions, so the two clocks need no phase relation.
 
-Release 1.1 adds one read. A read of channel 63 returns two 8-bit counts of
+Since release 1.1 a read of channel 63 returns two 8-bit counts of
 the traffic that the block drops, with status done: the bursts discarded at
 their first beat (channel 48 or above, or unconfigured) in the n field
 (bits 23:16) and the unframed beats in the depth field (bits 10:3). The other
 fields read zero. Both counts are cleared by the core reset only and wrap at
 256, so the host takes the difference of two reads and must read at least
 once in every 256 steps (2.5 µs of unframed beats at one a cycle). A write of
-channel 63 and any command to channels 48 to 62 are refused, as in release
-1.0.2. :doc:`interface` (Register ring) gives the response and the cases
+channel 63 and any command to channels 48 to 62 are refused. :doc:`interface` (Register ring) gives the response and the cases
 that meet a read, and :doc:`specification` (Discard counts) when each count
 steps.
 
@@ -371,87 +358,45 @@ At 102.4 MHz this leaves the demodulator 4.4 ns after the clock edge to drive
 its beat to the block's pins, and gives the MAC 4.9 ns from the block's pins to
 its own registers.
 
-The block meets every budget. Release 1.1's figures at the pins differ from
-release 1.0.2's by at most 42 ps at a functional port (the minimum
-clock-to-output of ``dmd_ready`` at slow) and 149 ps at a scan or reset port
-(the setup time of ``rst_n`` against ``ring_clk`` in shift at slow), as the
-routed top's own timing at the pins gives them for both releases (run r18).
-The differences were not traced one by one. The ECO's two new clock leaves
-load two branches of the tree, which moves the arrival at their other sinks. The tables below are release 1.0.2's. Its own
-timing at the pins, flat through the lanes on run r16, counts from the clock edge at the ``clk`` or ``ring_clk``
-pin and leaves the clock uncertainty out. A negative setup time means that
-data may arrive after the clock edge at the pin.
+The block meets every budget. The tables below are release 1.2's timing at
+the pins, flat through the lanes (run r21). Slack is taken with the SDC's
+clock uncertainty. The times at the pins leave it out and count from the clock
+edge at the ``clk`` or ``ring_clk`` pin, setup and hold times from the
+capturing edge and clock-to-output from the launching one. A negative setup
+time means that data may arrive after the clock edge at the pin.
 
-.. list-table:: Input timing at the pins, run r16 (ns)
-   :header-rows: 1
+.. table:: Inputs (ns)
 
-   * - Ports
-     - Corner
-     - Setup slack
-     - Hold slack
-     - Setup time
-     - Hold time
-   * - ``dmd_valid``, ``dmd_data``, ``mac_ready``
-     - slow
-     - 1.225
-     - 0.433
-     - 0.233
-     - 2.981
-   * - ``dmd_valid``, ``dmd_data``, ``mac_ready``
-     - fast
-     - 3.602
-     - 0.244
-     - −0.117
-     - 1.337
-   * - ``ring_si``, ``ring_shift``, ``ring_update``
-     - slow
-     - 25.160
-     - 0.884
-     - 2.759
-     - −0.209
-   * - ``ring_si``, ``ring_shift``, ``ring_update``
-     - fast
-     - 27.222
-     - 0.431
-     - 1.036
-     - −0.062
+   ============================================  ============  =====  ======  ===========  ==========  ==========  =========
+   Ports                                         Clock         Mode   Corner  Setup slack  Hold slack  Setup time  Hold time
+   ============================================  ============  =====  ======  ===========  ==========  ==========  =========
+   ``dmd_valid``, ``dmd_data``, ``mac_ready``    ``clk``       func   slow    0.969        0.360       -0.089      3.576
+   ``ring_si``, ``ring_shift``, ``ring_update``  ``ring_clk``  func   slow    25.667       0.848       2.256       -0.176
+   ``dmd_valid``, ``dmd_data``, ``mac_ready``    ``clk``       func   fast    3.542        0.221       -0.323      1.600
+   ``ring_si``, ``ring_shift``, ``ring_update``  ``ring_clk``  func   fast    27.413       0.417       0.849       -0.051
+   ``scan_en``, ``scan_in``                      ``clk``       shift  slow    27.683       0.499       -2.168      3.437
+   ``scan_en``, ``scan_in``                      ``ring_clk``  shift  slow    27.730       0.646       0.193       0.026
+   ``scan_en``, ``scan_in``                      ``clk``       shift  fast    28.771       0.259       -0.917      1.562
+   ``scan_en``, ``scan_in``                      ``ring_clk``  shift  fast    28.221       0.324       0.040       0.042
+   ============================================  ============  =====  ======  ===========  ==========  ==========  =========
 
-.. list-table:: Output timing at the pins, run r16 (ns)
-   :header-rows: 1
+.. table:: Outputs (ns)
 
-   * - Ports
-     - Corner
-     - Setup slack
-     - Hold slack
-     - Clock-to-output, max
-     - Clock-to-output, min
-   * - ``dmd_ready``, ``mac_valid``, ``mac_data``, ``mac_status``
-     - slow
-     - 2.949
-     - 0.385
-     - 5.225
-     - 3.699
-   * - ``dmd_ready``, ``mac_valid``, ``mac_data``, ``mac_status``
-     - fast
-     - 3.926
-     - 0.130
-     - 2.221
-     - 1.610
-   * - ``ring_so``
-     - slow
-     - 27.723
-     - 0.626
-     - 1.358
-     - 1.201
-   * - ``ring_so``
-     - fast
-     - 28.195
-     - 0.215
-     - 0.546
-     - 0.484
+   ==========================================================  ============  =====  ======  ===========  ==========  ===================  ===================
+   Ports                                                       Clock         Mode   Corner  Setup slack  Hold slack  Clock-to-output max  Clock-to-output min
+   ==========================================================  ============  =====  ======  ===========  ==========  ===================  ===================
+   ``dmd_ready``, ``mac_valid``, ``mac_data``, ``mac_status``  ``clk``       func   slow    1.772        0.503       6.978                4.339
+   ``ring_so``                                                 ``ring_clk``  func   slow    27.821       0.546       1.256                1.118
+   ``dmd_ready``, ``mac_valid``, ``mac_data``, ``mac_status``  ``clk``       func   fast    3.429        0.169       2.983                1.889
+   ``ring_so``                                                 ``ring_clk``  func   fast    28.230       0.188       0.509                0.454
+   ``scan_out``                                                ``clk``       shift  slow    27.633       0.983       6.252                4.819
+   ``scan_out``                                                ``ring_clk``  shift  slow    27.544       0.759       1.533                1.331
+   ``scan_out``                                                ``clk``       shift  fast    28.714       0.319       2.833                2.040
+   ``scan_out``                                                ``ring_clk``  shift  fast    28.141       0.255       0.598                0.521
+   ==========================================================  ============  =====  ======  ===========  ==========  ===================  ===================
 
-In shift mode the scan pins keep at least 27.2 ns of setup slack and 0.17 ns
-of hold slack at either clock (run r16).
+In shift mode the scan pins keep at least 27.5 ns of setup slack and 0.25 ns
+of hold slack at either clock (run r21).
 
 Power
 -----
@@ -470,33 +415,20 @@ ring is the chip's own. A chip strap on TopMetal2 wider than 5 µm that runs
 beside the ring for more than 50 µm must keep 5 µm from it (rule TM2.bR of the
 kit).
 
-.. list-table:: Supply at the typical corner, run r16
-   :header-rows: 1
+Supply figures at the typical corner come from sign-off (run r21). Current
+is the power over the corner's VDD. The drop is static, the top's from its
+ring to the lane pins and the lane's from its pins to its cells, and the worst
+path adds the two levels' worst points.
 
-   * - Level
-     - Workload
-     - Power
-     - Current
-     - VDD drop
-     - VSS drop
-   * - ``fec_lane``
-     - lane bench, workload run
-     - 18.99 mW
-     - 15.8 mA
-     - 0.76 mV (0.063%)
-     - 0.80 mV (0.067%)
-   * - ``fec_top``, lanes included
-     - top bench, workload run
-     - 102.9 mW
-     - 85.7 mA
-     - 6.20 mV (0.516%)
-     - 5.94 mV (0.495%)
-   * - Ring to a lane cell
-     - sum of both levels
-     -
-     -
-     - 6.96 mV (0.579%)
-     - 6.74 mV (0.561%)
+.. table:: Supplies
+
+   =================  ============================  =======================  ============  =============  =============  =====
+   Level              Workload run, corner          Power (mW)               Current (mA)  VDD drop (mV)  VSS drop (mV)  Limit
+   =================  ============================  =======================  ============  =============  =============  =====
+   ``fec_lane``       test=workload, typ_1p20V_25C  21.65 (one lane)         18.0          0.97 (0.081%)  1.07 (0.089%)  1.5%
+   ``fec_top``        test=workload, typ_1p20V_25C  116.41 (lanes included)  97.0          7.07 (0.589%)  6.73 (0.561%)  1.5%
+   ring to lane cell  sum of both levels                                                   8.04 (0.670%)  7.80 (0.650%)  3%
+   =================  ============================  =======================  ============  =============  =============  =====
 
 The lane's workload run gives the lane the traffic that each lane receives in
 the top's workload: bursts of 32 codewords (n 255, T 16, three trials) every
@@ -504,7 +436,9 @@ the top's workload: bursts of 32 codewords (n 255, T 16, three trials) every
 handshakes of three lanes beside it. Measured at the ports, a lane of the top
 takes 2.103 codewords per 1,000 cycles with 18.5 errors a codeword, the lane
 run 2.109 with 18.3 (``scripts/lane_traffic``). The top counts each of its
-four lanes at that run's power. Activity comes from simulations without cell
+four lanes at that run's power. Release 1.2's lanes take 21.65 mW against
+release 1.1's 18.99 mW, 2.7 mW of it for the spare groups and the tree's
+branches to their clock gates. Activity comes from simulations without cell
 delays, so glitch power is left out, and the figures are estimates.
 
 Antenna figures
@@ -527,7 +461,8 @@ Statement                    Figure
 ===========================  ===================================================
 
 Of the top's 137 signal pins, the 60 inputs carry gate areas and the 77
-outputs diffusion areas; no top input has a diode on its net. The chip's
+outputs diffusion areas. In release 1.2 one input, ``dmd_data[6]``, also has a
+diode on its net, which antenna repair put there. The chip's
 antenna check adds its own wire to a pin's partial areas and holds the sum
 against the pin's gate area. OpenROAD's ``check_antennas`` reads the gate
 and diffusion figures of a macro pin, but not its partial areas.
@@ -543,53 +478,55 @@ show in its timing either, since the extraction here leaves fill shapes out:
 on release 1.0's top, OpenROAD's ``density_fill`` added 264,595 shapes and the
 extracted SPEF came out unchanged.
 
-.. list-table:: Density of the delivered GDS, run r16 (``make density-report``)
+.. list-table:: Density of the delivered GDS, run r21 (``make density-report``)
    :header-rows: 1
 
    * - Layer
      - Density
      - Kit's global range
    * - Activ
-     - 32.56%
+     - 32.76%
      - 35 to 55%
    * - GatPoly
-     - 20.84%
+     - 20.65%
      - 15% at least
    * - Metal1
-     - 26.72%
+     - 27.05%
      - 35 to 60%
    * - Metal2
-     - 13.82%
+     - 13.89%
      - 35 to 60%
    * - Metal3
-     - 15.87%
+     - 15.94%
      - 35 to 60%
    * - Metal4
-     - 15.33%
+     - 15.49%
      - 35 to 60%
    * - Metal5
-     - 6.89%
+     - 7.12%
      - 35 to 60%
    * - TopMetal1
-     - 7.76%
+     - 7.83%
      - 25 to 70%
    * - TopMetal2
-     - 11.56%
+     - 11.57%
      - 25 to 70%
 
 Every metal is below the kit's global minimum, and Activ too. The chip must
 fill Activ and Metal1 to TopMetal2 inside the block's outline with the kit's
 filler until the global rules and the 800 µm windows of Metal1 to Metal5
-(M1Fil.h to M5Fil.h, with 202 markers on this GDS) are met, and must time
+(M1Fil.h to M5Fil.h, with 207 markers in all on this GDS) are met, and must time
 the block with its fill extracted, from the hand-off netlists
 and its own extraction of the filled layout. Fill adds capacitance that the
 block's sign-off has not counted, and how much the kit's fill adds is not
 measured here. The block is closed with a fill budget of 5% of every
 capacitance on the PDK's own cell views (:doc:`constraints`, Setup margin for
-the chip), which ``make signoff`` checks (``check-flat-fill``). On those views
-the block keeps setup flat up to 14% more capacitance:
+the chip), which ``make signoff`` checks (``check-flat-fill``). In release 1.2
+that case keeps +0.160 ns of setup and +0.011 ns of hold (run r21), against
++0.402 and +0.061 ns in release 1.0.2. The sweep below is release 1.0.2's and
+was not repeated:
 
-.. list-table:: Flat timing on the PDK's views with scaled capacitance, run r16 (func; ns)
+.. list-table:: Flat timing on the PDK's views with scaled capacitance, release 1.0.2, run r16 (func; ns)
    :header-rows: 1
 
    * - Capacitance
@@ -625,16 +562,31 @@ Test
 ----
 
 There are nine scan chains. Chains 0 to 7 are clocked by ``clk`` and hold
-2,471 to 2,473 flops each, since each passes through a lane's chain, and
-chain 8 is clocked by ``ring_clk`` and holds the 73 flops of the register
-ring and its reset synchronizer. In release 1.1 chain 4 also holds the 17
-flops of the discard counts, 2,489 in all. A lockup latch (``sg13g2_dllrq_1``) sits
+2,473 to 2,475 flops each in release 1.2, since each passes through a lane's
+chain, and chain 8 is clocked by ``ring_clk`` and holds the 73 flops of the
+register ring and its reset synchronizer. The spare flops are in no chain. A
+lockup latch (``sg13g2_dllrq_1``) sits
 where each top chain enters a lane. The chains shift at 20 MHz with
 ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the reset
 synchronizers, so the chip's test controller must hold ``rst_n`` and
 ``ring_rst_n`` high during shift. Every chain was shifted through on run
-r13's final netlist (``make scan-shift``), and on release 1.1's in runs r18
-and r19.
+r13's final netlist (``make scan-shift``), on release 1.1's in runs r18 and
+r19, and on release 1.2's in runs r21 and r22.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a metal-only fix after tapeout
+(:doc:`specification`, Spare cells): 21 groups in each lane and 19 at the top,
+3,914 cells in the block. Each group holds 4 scan flops with reset, 20 gates, a
+clock gate that already clocks the group's flops, taps of the core reset and
+the scan enable, and tie cells on every input. A fix of about 20 gates and 4
+flops finds a whole group within 290 µm of any logic cell (268 and 270 µm
+measured in the lane and at the top). The spares are named ``spare_GG_*``, and
+``build/LEVEL/reports/spares.txt`` lists each with its group, cell and place.
+A fix inside a lane changes all four lanes, since they are one block. The
+netlists and the GDS hold the spares. They have no path to a pin, so the
+timing views carry no arc of theirs.
 
 The SRAMs' BIST ports are tied off inside the block and A_DLY is tied high, as
 the macros' datasheet asks. The chip cannot run the macros' own BIST through
@@ -673,6 +625,7 @@ Estimates and limits
   of 5% more capacitance on the PDK's own cell views (Metal density, above).
 - On the PDK's own cell views (revision 0.1.4, whose pin capacitances lie
   about 7% above the copies that sign-off reads) the block meets setup flat
-  with +0.458 ns, where sign-off's views give +0.513 ns (run r16).
+  with +0.363 ns and hold with +0.011 ns, where sign-off's views give +0.613
+  and +0.064 ns (run r21).
 - Bursts shorter than two bytes a cycle are decoded at the rates given in
   :doc:`rates`, below the two bytes a cycle of the workload.

@@ -1,20 +1,195 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 of the upstream burst decoder is commit 44ad714. It is release
-1.0.2's hard macro ``fec_top``, with four hardened ``fec_lane`` partitions and
-eight SRAMs inside, on IHP SG13G2 at 102.4 MHz, and one functional change: two
-counts of the traffic that the block drops, read over the register ring as
-channel 63. The change was made as an ECO on release 1.0.2's routed top
-(:doc:`eco`), so the lanes, the SRAMs, the ports, the pins and the floorplan
-are those of release 1.0.2. Run r19 built it from a fresh clone of that commit
-with ``build/`` linked to an empty folder and signed off ``fec_lane``, release
-1.0.2's ``fec_top`` and the ECO's top ``fec_top_eco1`` with the release bars,
-in one ``make signoff`` that exited 0 with every own check passing on both
-tops.
+Release 1.2 of the upstream burst decoder is commit f88d9a0. It is the hard
+macro ``fec_top``, with four hardened ``fec_lane`` partitions and eight SRAMs
+inside, on IHP SG13G2 at 102.4 MHz, built by the main flow from RTL that
+holds release 1.1's discard counts, with spare cells in the base layers of
+both levels for metal-only changes. Run r22 built it from a fresh clone of
+that commit with ``build/`` linked to an empty folder and signed off
+``fec_lane`` and ``fec_top`` with the release bars, in one ``make signoff``
+that exited 0 with every own check passing, the spare check included.
 
-Changes since release 1.0.2
----------------------------
+Changes since release 1.1
+-------------------------
+
+Release 1.1 (commit 44ad714, runs r18 and r19, ``runs/r19_release.rst``) laid
+the discard counts onto release 1.0.2's routed top by an ECO. Release 1.2 is
+the full-layer revision that follows it.
+
+- The counts are in the source. ``rtl/``, ``model/`` and ``tb/`` took
+  release 1.1's patch, and each file equals release 1.1's patched copy byte
+  for byte. The top testbench runs ``counts`` with its other tests. Nothing
+  else in the RTL changed, and the RTL is frozen again at commit 6d5b260,
+  whose RTL the release holds.
+- The ECO's patch, stage, make targets and sign-off configuration left the
+  repository. ``flow/eco_cones.py``, ``flow/eco_netlists.tcl`` and
+  ``flow/marked_picture.py`` stay for the next change (:doc:`eco`).
+- Both levels carry spare-cell groups (:doc:`specification`, Spare cells):
+  21 in the lane and 19 at the top, each of 27 spares (4 scan flops with
+  reset, 20 gates, a clock gate and two taps of the core reset and the scan
+  enable) and 11 tie cells, placed after global placement on a grid over the
+  logic area, so that a fix of about 20 gates and 4 flops finds its cells
+  within 290 µm of any logic cell. ``make check-spares`` checks them on both
+  routed levels and their GDS.
+- The plan was reviewed before the flow changed (:doc:`design_review`,
+  Release 1.2 spare cells, DR-33 to DR-39).
+- The outline, pins and pin order of both levels are release 1.1's. The
+  floorplan's settings are unchanged, and so is the lane's utilization at the
+  floorplan (53.88%). The top's is 51.83% against 51.78%, because the counts
+  now come from synthesis. The spares come after the floorplan.
+
+Contents
+--------
+
+==========================  ================================================================
+Item                        Where
+==========================  ================================================================
+RTL                         ``rtl/``, top ``fec_top``, partition ``fec_lane``
+Reference model, benches    ``model/``, ``tb/``
+Constraints                 ``constraints/``, modes func and shift at both levels
+Flow                        ``flow/`` (OpenROAD Tcl), ``Makefile`` and ``mk/``; the spare
+                            stage in ``flow/spares.tcl``
+Sign-off configuration      ``signoff/`` (the locked limits and the top's feed points)
+Own checks                  ``scripts/``, the spare check in ``scripts/check_spares.tcl``
+Hand-off views              ``make handoff`` into ``build/handoff`` (:doc:`integration`, Views)
+Documents                   ``doc/`` and the run records in ``runs/``
+==========================  ================================================================
+
+The hand-off views are built, not committed: the GDS of ``fec_top`` with the
+lanes and SRAMs merged in, its LEF abstract with antenna figures, a late and
+an early Liberty model for each mode and corner, the Verilog netlists of both
+levels with their SPEF for each corner, and the chip's SDC for each mode. Each
+level's list of spares, with group, cell and place, is
+``build/LEVEL/reports/spares.txt``.
+
+Rebuilding
+----------
+
+From a clone of the release commit, with the PDK in ``$PDK_ROOT``, the
+OpenROAD flow platform in ``$FLOW_HOME`` and ``build/`` linked to an empty
+folder::
+
+    make -j2 signoff SIGNOFF_FLAGS=--release
+    make handoff
+    make density-report
+
+The first command builds both levels from the RTL to GDS and runs sign-off and
+the project's own checks on them (2 hours 1 minute in r22). The second writes and
+checks the views, the third measures the density of the delivered GDS. The
+flow runs the lane at 8 threads and the top at 6, and repeats its results only
+at those counts.
+
+The earlier releases build from their own commits with the same three
+commands. Their ``make signoff`` runs do more, because each holds the flow of
+its day:
+
+=========  ========  ==================  ==================================================
+Release    Commit    ``make signoff``    What it builds and signs off
+=========  ========  ==================  ==================================================
+1.1        44ad714   2 h 4 min (r19)     the lane, release 1.0.2's top, and the ECO on that
+                                         top in ``build/fec_top_eco1/build/fec_top``, with
+                                         sign-off of ``fec_lane``, ``fec_top`` and
+                                         ``fec_top_eco1``; ``make handoff`` writes the views
+                                         from the ECO's database, and its density report
+                                         takes ``DENSITY_GDS=build/fec_top_eco1/build/
+                                         fec_top/final.gds``
+1.0.2      d1bdd9e   1 h 40 min (r17)    the lane and the top, with sign-off of both;
+                                         ``make handoff`` writes the views from the top
+=========  ========  ==================  ==================================================
+
+The times were measured on this machine's 15 cores. Neither release was
+rebuilt for release 1.2.
+
+Sign-off
+--------
+
+Run r22 (``runs/r22_release.rst``) gives these verdicts, with every check
+passing under the release bars and ``signoff/pending`` empty:
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fec_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+================================  ==============  ==============  ==============
+Figure                            fec_lane        fec_top 1.2     fec_top 1.1
+================================  ==============  ==============  ==============
+Setup slack, slow                 +0.389 ns       +0.673 ns       +0.515 ns
+Hold slack, fast                  +0.081 ns       +0.055 ns       +0.126 ns
+Static IR drop                    0.089%          0.589%          0.516%
+Power, workload, typical          21.65 mW        116.4 mW        103.0 mW
+Placed cells                      51,275          24,356          23,388
+Spare groups / cells              21 / 798        19 / 722        –
+Spare reach D measured            268.1 µm        269.5 µm        –
+Die                               969.60 ×        4,090.08 ×      4,090.08 ×
+                                  1,440.18 µm     2,094.12 µm     2,094.12 µm
+================================  ==============  ==============  ==============
+
+The project's own checks all passed on both levels: four-state reset runs,
+TopMetal2 spacing, clock-pin slew, scan shift through every chain (top chains
+of 2,473 to 2,475 flops and the ring's 73), flat timing on sign-off's cell
+views, on the PDK's own views and on the PDK's views with the fill budget, the
+floorplan and scan targets on both routed levels, the feed points against the
+built ring, the strict antenna reading of the top's GDS (no marker), the spare
+check on both levels and their GDS with its fault cases, and the comparison of
+both levels' timing views with their routed levels.
+
+=======================================  ==================  ==================
+Flat timing of the whole block, 1.2      Setup, slow         Hold, fast
+=======================================  ==================  ==================
+Sign-off's views                         +0.673 ns           +0.055 ns
+The PDK's views                          +0.355 ns           +0.002 ns
+The PDK's views, fill budget (5%)        +0.199 ns           +0.002 ns
+=======================================  ==================  ==================
+
+Release 1.1's figures in the same three sessions are +0.515, +0.365 and
++0.096 ns of setup and +0.091, +0.062 and +0.061 ns of hold. r21, the
+``--record`` run of the same content, built a top that differs from r22's
+from the global route on, with +0.613, +0.363 and +0.160 ns of setup and
++0.064, +0.011 and +0.011 ns of hold.
+
+Open and estimated
+------------------
+
+- The chip's case keeps +0.199 ns of setup at the top (+0.160 ns in r21),
+  against +0.402 ns in release 1.0.2 (and +0.096 ns in release 1.1). Its worst
+  endpoint is the third buffer memory's enable, which loses 0.47 ns to the
+  PDK's views and the fill budget, about the 0.50 ns that the top's 0.6 ns
+  target allows (``runs/r22_release.rst``).
+- Hold at the top is +0.055 ns at sign-off and +0.002 ns on the PDK's views
+  and in the chip's case, because the routed repair counts hold as missed only
+  below zero and does not repair hold again after its own setup repair.
+- Two runs of one commit (r21 and r22) built tops that part from the global
+  route on, although the tree stage's log and figures agree. Both pass.
+- The spare groups cost about 2.7 mW a level (the spares and the tree's
+  branches to their open clock gates), 13% of the block's power. Closing the
+  gates after the tree is built was not tried.
+- No fix has been made on the spares, so their reach and their clock, reset
+  and scan connections rest on the plan's derivation.
+- The block holds about 229,500 placed cells against the requirements' plan
+  of about 92,000, because of the lane's key equation (:doc:`specification`,
+  Sizing).
+- The block is delivered without fill. The fill budget of 5% is an
+  assumption, since no extraction here counts fill shapes.
+- The lane's ``rst_n`` arc is up to 1.71 ns pessimistic in the functional
+  mode at slow, because one library serves both modes.
+- Power comes from simulations without cell delays.
+- The gate-level benches run without cell delays.
+- The chip cannot run the SRAMs' own BIST through the block.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 44ad714, built and signed off by run r19
+(``runs/r19_release.rst``) with the release bars: ``fec_lane``, release
+1.0.2's ``fec_top`` and the ECO's top ``fec_top_eco1``, setup +0.515 ns and
+hold +0.126 ns at the top. The change was made as an ECO on release 1.0.2's
+routed top (:doc:`eco`), so its lanes, SRAMs, ports, pins and floorplan are
+those of release 1.0.2.
+
+Changes from release 1.0.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0.2 is commit d1bdd9e (runs r16 and r17, ``runs/r17_release.rst``)
 and is built from its own commit. Release 1.1 leaves its RTL, model,
@@ -36,116 +211,6 @@ routed top, which is the ECO's start.
 - The hand-off views of ``fec_top`` come from the ECO's database. Its LEF has
   release 1.0.2's outline and pins: it is byte for byte the LEF that the
   same script writes from release 1.0.2's routed top (run r18).
-
-Contents
---------
-
-==========================  ================================================================
-Item                        Where
-==========================  ================================================================
-RTL                         ``rtl/``, top ``fec_top``, partition ``fec_lane``, as in release
-                            1.0.2, and the patch ``eco/fec_top_eco1.patch``
-Reference model, benches    ``model/``, ``tb/``, and the same patch
-Constraints                 ``constraints/``, modes func and shift at both levels
-Flow                        ``flow/`` (OpenROAD Tcl), ``Makefile`` and ``mk/``; the ECO's
-                            stage in ``flow/fec_top_eco1*.tcl`` and ``mk/eco1.mk``
-Sign-off configuration      ``signoff/`` (the locked limits, the top's feed points, and
-                            ``fec_top_eco1.toml`` with its frozen table)
-Hand-off views              ``make handoff`` into ``build/handoff`` (:doc:`integration`, Views)
-Documents                   ``doc/`` and the run records in ``runs/``
-==========================  ================================================================
-
-The hand-off views are built, not committed: the GDS of ``fec_top`` with the
-lanes and SRAMs merged in, its LEF abstract with antenna figures, a late and
-an early Liberty model for each mode and corner, the Verilog netlists of both
-levels with their SPEF for each corner, and the chip's SDC for each mode.
-
-Rebuilding
-----------
-
-From a clone of the release commit, with the PDK in ``$PDK_ROOT``, the
-OpenROAD flow platform in ``$FLOW_HOME`` and ``build/`` linked to an empty
-folder::
-
-    make -j2 signoff SIGNOFF_FLAGS=--release
-    make handoff
-    make density-report DENSITY_GDS=build/fec_top_eco1/build/fec_top/final.gds
-
-The first command builds both levels from the RTL to GDS, release 1.0.2's top
-and the ECO on it, and runs sign-off and the project's own checks on both
-tops. The second writes and checks the views from the ECO's database, the
-third measures the density of the delivered GDS. The flow runs the lane at 8
-threads and the top and the ECO at 6, and repeats its results only at those
-counts. Release 1.0.2 is built the same way from a clone of d1bdd9e, whose
-``make density-report`` needs no variable.
-
-Sign-off
---------
-
-Run r19 (``runs/r19_release.rst``) gives these verdicts, with every check
-passing under the release bars and ``signoff/pending`` empty:
-
-.. code-block:: text
-
-   SIGNOFF PASS fec_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF PASS fec_top: 31 passed; not applicable: frozen, rebuilt, faults
-   SIGNOFF PASS fec_top_eco1: 32 passed; not applicable: rebuilt, faults
-
-================================  ==============  ==============  ==============
-Figure                            fec_lane        fec_top 1.1     fec_top 1.0.2
-================================  ==============  ==============  ==============
-Setup slack, slow                 +0.399 ns       +0.515 ns       +0.513 ns
-Hold slack, fast                  +0.091 ns       +0.126 ns       +0.128 ns
-Static IR drop                    0.067%          0.516%          0.516%
-Power, workload, typical          18.99 mW        103.0 mW        102.9 mW
-Placed cells                      50,357          23,388          23,246
-Cells added / removed by the ECO  –               197 / 62        –
-Die                               969.60 ×        4,090.08 ×      4,090.08 ×
-                                  1,440.18 µm     2,094.12 µm     2,094.12 µm
-================================  ==============  ==============  ==============
-
-The project's own checks all passed on both tops: four-state reset runs,
-TopMetal2 spacing, clock-pin slew, scan shift through every chain (chain 4 of
-release 1.1 holds 2,489 flops), flat timing on sign-off's cell views, on the
-PDK's own views and on the PDK's views with the fill budget, the floorplan and
-scan targets on both routed levels, the feed points against the built ring,
-the strict antenna reading of each top's GDS (no gate at a ratio of 200 or
-more), the ECO's frozen table against the stage's lists, and the comparison of
-both levels' timing views with their routed levels.
-
-=======================================  ==================  ==================
-Flat timing of the whole block, 1.1      Setup, slow         Hold, fast
-=======================================  ==================  ==================
-Sign-off's views                         +0.515 ns           +0.091 ns
-The PDK's views                          +0.365 ns           +0.062 ns
-The PDK's views, fill budget (5%)        +0.096 ns           +0.061 ns
-=======================================  ==================  ==================
-
-Release 1.0.2's figures in the same three sessions are +0.513, +0.458 and
-+0.402 ns of setup. The ECO's share of the difference is explained in
-``runs/r19_release.rst`` (Before and after).
-
-Open and estimated
-------------------
-
-- The ECO leaves the chip's case +0.096 ns of setup, against +0.402 ns in
-  release 1.0.2. The ECO's ``discarded_count[7]`` path loses 0.45 ns to the
-  PDK's pin capacitances with fill, and one cone input loads ``net10221``, a
-  1.5 mm net of release 1.0.2 driven by a ``buf_2``, which slows the input
-  stage's ``slot_depth[11]`` to +0.195 ns there. The stage's repair did not
-  upsize that driver.
-- The ECO's setup target of 0.6 ns at its endpoints is met in the stage's own
-  timing (+0.632 ns) and missed in sign-off's (+0.544 ns).
-- The block holds about 224,800 placed cells against the requirements' plan
-  of about 92,000, because of the lane's key equation (:doc:`specification`,
-  Sizing).
-- The block is delivered without fill. The fill budget of 5% is an
-  assumption, since no extraction here counts fill shapes.
-- The lane's ``rst_n`` arc is 1.28 ns pessimistic in the functional mode at
-  slow, because one library serves both modes.
-- Power comes from simulations without cell delays.
-- The gate-level benches run without cell delays.
-- The chip cannot run the SRAMs' own BIST through the block.
 
 Release 1.0.2
 -------------

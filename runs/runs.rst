@@ -44,6 +44,11 @@ r18    ECO     record, PASS          +0.515      0         +0.126  0         0  
 r19    lane    release, PASS         +0.399      0         +0.091  0         0      778,338
 r19    top     release, PASS         +0.513      0         +0.128  0         0      448,574
 r19    ECO     release, PASS         +0.515      0         +0.126  0         0      451,190
+r20    lane    spares, first, PASS   –           –         –       –         0      –
+r21    lane    record, PASS          +0.389      0         +0.081  0         0      796,679
+r21    top     record, PASS          +0.613      0         +0.064  0         0      468,895
+r22    lane    release, PASS         +0.389      0         +0.081  0         0      796,679
+r22    top     release, PASS         +0.673      0         +0.055  0         0      469,021
 =====  ======  ====================  ==========  ========  ======  ========  =====  ============
 
 From r03 on the figures are sign-off's, with extracted parasitics: setup at
@@ -75,7 +80,14 @@ through, every own check included. r18 signed off release 1.1 with
 and the ECO on that top, first with a sweep that removed the clock tree's
 dummy loads, then rebuilt with the fix. r19 is release 1.1, a fresh clone that
 ran ``make signoff`` with the release bars straight through, the ECO and its
-own checks included.
+own checks included. r20 is the first builds of the lane with spare cells,
+whose spare clock gates the tree builder did not balance; its sign-off passed,
+and its report was overwritten by r21's. r21 signed off release 1.2 with
+``--record`` in the working build: both levels rebuilt from the rolled-in RTL
+with spare groups. r22 is release 1.2, a fresh clone that ran ``make
+signoff`` with the release bars straight through, the spare check included.
+Its lane equals r21's byte for byte, while its top parts from r21's at the
+global route.
 
 Records: :doc:`r01_first_placement`, :doc:`r02_lane_widened`,
 :doc:`r03_lane_signoff`, :doc:`r04_top_signoff`, :doc:`r05_top_eco_attempt`,
@@ -83,4 +95,4 @@ Records: :doc:`r01_first_placement`, :doc:`r02_lane_widened`,
 :doc:`r08_top_memory_hold`, :doc:`r09_clean_signoff`,
 :doc:`r10_top_lane_clock_pins`, :doc:`r11_clean_signoff`,
 :doc:`r12_clean_signoff`, :doc:`r13_release`, :doc:`r15_release`,
-:doc:`r17_release`, :doc:`r19_release`.
+:doc:`r17_release`, :doc:`r19_release`, :doc:`r22_release`.

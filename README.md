@@ -9,74 +9,75 @@ quarter, a half and three quarters of its parity count erased, taking the
 least reliable bytes. Corrected information bytes go to the MAC in arrival
 order, with a status word for every codeword.
 
-<img src="runs/r19_eco1_final.png" width="480" alt="fec_top of release 1.1 routed, run r19, the ECO's cells marked">
+<img src="runs/r22_top_spares.png" width="480" alt="fec_top of release 1.2 routed, run r21, the spare groups marked">
 
-*fec_top of release 1.1 (runs r18 and r19, the same layout): buffer macros along the north edge, the
-logic strip, and the four lanes along the south edge. The ECO's cells are
-marked in magenta, at the input stage (middle) and at the configuration's
-ring response (west).*
+*fec_top of release 1.2 (run r21): buffer macros along the north
+edge, the logic strip, and the four lanes along the south edge. The 19 spare
+groups of the top are marked in magenta, 14 along the strip and one in each
+gap beside the memories.*
 
 ## Targets and results
 
-Release 1.1 is commit 44ad714: release 1.0.2 (commit d1bdd9e) with one
-functional ECO, the discard counts read over the register ring as channel 63
-(`doc/eco.rst`, `doc/interface.rst`). The figures below come from run r19
-(`runs/r19_release.rst`): a fresh clone of that commit, with `build/` linked
-to an empty folder, built both levels, release 1.0.2's top and the ECO on it,
-and ran `make -j2 signoff SIGNOFF_FLAGS=--release` straight through, then
-`make handoff`. The release commit's `runs/signoff.csv` comes from run r18,
-`--record` runs of the same content in the working build. **fec_lane, fec_top
-(release 1.0.2's top) and fec_top_eco1 (release 1.1's top) give SIGNOFF PASS
-under the release bars, every own check passes on both tops, and `make
-signoff` exits 0**; `signoff/pending` is empty. Timing is sign-off's, with
-extracted parasitics and 5% OCV: setup at slow (1.08 V, 125 C), hold at fast,
-both modes.
+Release 1.2 is commit f88d9a0: release 1.1's function built by the main flow
+from RTL that holds its discard counts, with spare cells in the base layers
+of both levels for metal-only changes (`doc/release.rst`). The figures below
+come from run r22 (`runs/r22_release.rst`): a fresh clone of that commit, with
+`build/` linked to an empty folder, built both levels from the RTL and ran
+`make -j2 signoff SIGNOFF_FLAGS=--release` straight through, then `make
+handoff`. **fec_lane and fec_top give SIGNOFF PASS under the release bars,
+every own check passes, the spare check included, and `make signoff` exits
+0**; `signoff/pending` is empty. The release commit's `runs/signoff.csv`
+comes from run r21, a `--record` run of the same content in the working
+build, whose top differs slightly from r22's from the global route on (the
+figures of both are in the run record).
+Timing is sign-off's, with extracted parasitics and 5% OCV: setup at slow
+(1.08 V, 125 C), hold at fast, both modes. Release 1.1's figures are run
+r19's.
 
-| Target | Required | fec_lane | fec_top, release 1.1 (ECO) | fec_top, release 1.0.2 | Source |
+| Target | Required | fec_lane | fec_top | fec_top, release 1.1 | Source |
 |---|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | PASS | PASS (fec_top_eco1) | PASS | r19 |
-| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.399 ns | +0.515 ns | +0.513 ns | r19 |
-| Hold, fast corner | ≥ 0 | +0.091 ns | +0.126 ns | +0.128 ns | r19 |
-| Clock-pin slew, typical | ≤ 150 ps | 63.8 ps | 110.4 ps | 110.4 ps | r19 |
-| Clock-path slew, slow (own check) | ≤ 0.25 ns | 0.189 ns | 0.209 ns | 0.204 ns | r19 |
-| Slew, capacitance, fanout | kit and SDC limits | met | met | met | r19 |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | r19 |
-| Strict antenna reading of the top's GDS (own check) | ratio ≤ 220 | – | no gate at 200 or more | no gate at 200 or more | r19 |
-| Static IR drop, fed at the pins / the ring | 1.5% a level | 0.067% (0.80 mV) | 0.516% (6.20 mV) | 0.516% (6.20 mV) | r19 |
-| Flat timing, sign-off's views (own check) | slack ≥ 0 | – | setup +0.515 ns, hold +0.091 ns | setup +0.513 ns, hold +0.091 ns | r19 |
-| Flat timing, the PDK's views (own check) | slack ≥ 0 | – | setup +0.365 ns, hold +0.062 ns | setup +0.458 ns, hold +0.062 ns | r19 |
-| Flat timing, the chip's case: the PDK's views with 5% more capacitance (own check) | slack ≥ 0 | – | setup +0.096 ns, hold +0.061 ns | setup +0.402 ns, hold +0.061 ns | r19 |
-| Timing views against the routed levels (own check) | ≤ 1 ps optimistic | +0.2 ps at most | never optimistic | never optimistic | r19, r17, `make handoff` |
-| Antenna figures in the abstracts | every signal pin | 89 pins | 137 pins, LEF equal to release 1.0.2's | 137 pins | r19, r17, `make handoff` |
-| Gate-level bench, all ones and random starts | pass | pass | pass | pass | r19 |
-| Power, workload | – | 18.99 mW (workload run) | 103.0 mW with the lanes | 102.9 mW with the lanes | r19 |
-| Throughput, workload run | 2.0 bytes a cycle | – | 2.000 | 2.000 | r19, `fec_top_tb` workload |
-| Lane latency, idle lane | ≤ 720 cycles | 478 | – | – | r19, `fec_lane_tb` latency |
-| Coverage, lines / branches | 90% / 90% | 99.6% / 98.9% | 99.0% / 98.6% | 99.0% / 98.5% | r19 |
-| Mutants, all / control | 85% / 70% | 90% / 95% | 100% / 100% | 100% / 100% | r19 |
-| ECO: cells added (bound 312) / removed / resized / moved, nets rerouted | recorded | – | 197 / 62 / 1 / 0, 524 | – | r19 |
-| Logic cells (planned 20,000 / 12,000) | size check ≤ 1.5 × limit | 43,311 | 14,327 | 14,283 | r19 |
-| Placed cells (planned about 92,000 in all) | – | 50,357 each | 23,388 own, 224,816 in all | 23,246 own, 224,674 in all | r19 |
+| Sign-off, release bars | SIGNOFF PASS | PASS | PASS | PASS (fec_top_eco1) | r22 |
+| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.389 ns | +0.673 ns | +0.515 ns | r22 |
+| Hold, fast corner | ≥ 0 | +0.081 ns | +0.055 ns | +0.126 ns | r22 |
+| Clock-pin slew, typical | ≤ 150 ps | 79.3 ps | 90.6 ps | 110.4 ps | r22 |
+| Clock-path slew, slow (own check) | ≤ 0.25 ns | 0.188 ns | 0.210 ns | 0.209 ns | r22 |
+| Slew, capacitance, fanout | kit and SDC limits | met | met | met | r22 |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | r22 |
+| Strict antenna reading of the top's GDS (own check) | ratio ≤ 220 | – | no ratio at its limit | no gate at 200 or more | r22 |
+| Static IR drop, fed at the pins / the ring | 1.5% a level | 0.089% (1.07 mV) | 0.589% (7.07 mV) | 0.516% | r22 |
+| Flat timing, sign-off's views (own check) | slack ≥ 0 | – | setup +0.673 ns, hold +0.055 ns | setup +0.515 ns, hold +0.091 ns | r22 |
+| Flat timing, the PDK's views (own check) | slack ≥ 0 | – | setup +0.355 ns, hold +0.002 ns | setup +0.365 ns, hold +0.062 ns | r22 |
+| Flat timing, the chip's case: the PDK's views with 5% more capacitance (own check) | slack ≥ 0 | – | setup +0.199 ns, hold +0.002 ns | setup +0.096 ns, hold +0.061 ns | r22 |
+| Timing views against the routed levels (own check) | ≤ 1 ps optimistic | +0.2 ps at most | never optimistic | never optimistic | r22, `make handoff` |
+| Outline and pins against release 1.1's LEFs (own check) | the same | the same | the same | – | r21 and r22, `scripts/compare_lef_pins.py` |
+| Spare groups (own check) | as planned, D ≤ 290 µm | 21, D 268.1 µm | 19, D 269.5 µm | – | r22, `make check-spares` |
+| Gate-level bench, all ones and random starts | pass | pass | pass | pass | r22 |
+| Power, workload | – | 21.65 mW (workload run) | 116.4 mW with the lanes | 103.0 mW | r22 |
+| Throughput, workload run | 2.0 bytes a cycle | – | 2.000 | 2.000 | r22, `fec_top_tb` workload |
+| Lane latency, idle lane | ≤ 720 cycles | 478 | – | – | r22, `fec_lane_tb` latency |
+| Coverage, lines / branches | 90% / 90% | 99.6% / 98.9% | 99.0% / 98.6% | 99.0% / 98.6% | r22 |
+| Mutants, all / control | 85% / 70% | 90% / 95% | 100% / 100% | 100% / 100% | r22 |
+| Logic cells (planned 20,000 / 12,000) | size check ≤ 1.5 × limit | 43,311 | 14,327 | 14,327 | r22 |
+| Placed cells (planned about 92,000 in all) | – | 51,275 each | 24,356 own, 229,456 in all | 23,388 own, 224,816 in all | r22 |
 | CHIEN_POSITIONS | 4 to 8 | 4 (TRIALS_MAX 3) | – | – | specification |
-| Utilization at the floorplan | 54% / 52% | 53.88% | 51.78% (release 1.0.2's floorplan) | 51.78% | r19 |
-| Outline (die area goal) | ≤ 1,400,000 / 8,570,000 µm² | 1,396,398 µm² | 8,565,118 µm², 1.95:1 | 8,565,118 µm² | r19 |
-| Channels between lanes | ≤ 40 µm | – | 39.84 µm | 39.84 µm | r19, floorplan check |
+| Utilization at the floorplan | 54% / 52% | 53.88% | 51.83% | 51.78% | r22, floorplan check |
+| Outline (die area goal) | ≤ 1,400,000 / 8,570,000 µm² | 1,396,398 µm² | 8,565,118 µm², 1.95:1 | the same | r22 |
+| Channels between lanes | ≤ 40 µm | – | 39.84 µm | 39.84 µm | r22, floorplan check |
 
-The project's own checks on r19 all pass on both tops: four-state reset
-runs, TopMetal2 spacing, clock-pin slew, scan shift through every chain (lane
-2 chains, top 9, chain 4 of release 1.1 with its 17 new flops), flat timing in
-both modes on sign-off's cell views, on the PDK's own views and on the PDK's
-views with the fill budget (the chip's case), the floorplan and scan targets
-on both routed levels (with the top's pin order), the feed points against the
-built ring, the strict antenna reading of each top's GDS, the ECO's frozen
-table against the ECO stage's lists, and the comparison of both levels'
-timing views with their routed levels.
+The project's own checks all pass on both levels: four-state reset runs,
+TopMetal2 spacing, clock-pin slew, scan shift through every chain (lane 2
+chains, top 9), flat timing in both modes on sign-off's cell views, on the
+PDK's own views and on the PDK's views with the fill budget (the chip's case),
+the floorplan and scan targets on both routed levels (with the top's pin
+order), the feed points against the built ring, the strict antenna reading of
+the top's GDS, the spare check on both routed levels and their GDS with its
+two fault cases, and the comparison of both levels' timing views with their
+routed levels.
 
 The rates of the other burst shapes are in `doc/rates.rst` and measured by the
 top testbench: depth 1 gives 1.000, depth 5 1.998, and an 8160-byte burst
-followed by a 1020-byte one 1.491 bytes a cycle, in release 1.0.2 and in
-release 1.1. These shapes stay below two bytes a cycle, as the specification
-states.
+followed by a 1020-byte one 1.491 bytes a cycle, as in releases 1.0.2 and 1.1.
+These shapes stay below two bytes a cycle, as the specification states.
 
 ## Status
 
@@ -85,60 +86,59 @@ levels at full size, both testbenches (every test passes in sign-off's bench
 check, the top one with a cycle comparison against the model, and the
 gate-level benches from all ones and three random starts), coverage and
 mutants at both levels, constraints of both modes, the flow from RTL to GDS at
-both levels with scan chains, clock trees, a routed repair stage and routed
-lane views, sign-off of both levels and of the ECO's top with the release
-bars, the project's own
-checks, each written and seen to fail on a bad input (four-state reset run,
-scan shift through every chain, flat timing on both sets of cell views and in
-the chip's case, TopMetal2 spacing, clock-pin slew, floorplan and scan
-targets, feed points, strict antenna reading, timing views against their
-routed levels, the ECO's frozen table), the hand-off views with antenna
-figures in both abstracts (`make handoff`, `doc/integration.rst`,
-`doc/release.rst`), and release 1.1's ECO.
+both levels with scan chains, spare groups, clock trees, a routed repair
+stage and routed lane views, sign-off of both levels with the release bars,
+the project's own checks, each written and seen to fail on a bad input
+(four-state reset run, scan shift through every chain, flat timing on both
+sets of cell views and in the chip's case, TopMetal2 spacing, clock-pin slew,
+floorplan and scan targets, feed points, strict antenna reading, timing views
+against their routed levels, the spare check, the LEF pin comparison), and the
+hand-off views with antenna figures in both abstracts (`make handoff`,
+`doc/integration.rst`, `doc/release.rst`).
 
-Release 1.1 (runs r18 and r19, `runs/r19_release.rst`, `doc/eco.rst`):
+Release 1.2 (`runs/r22_release.rst`, `doc/release.rst`):
 
-- a ring read of channel 63 returns the counts of discarded bursts (n field)
-  and unframed beats (depth field), 8 bits each, cleared by the core reset
-  (`doc/interface.rst`, Register ring); release 1.0.2's RTL, model, benches
-  and flow scripts are unchanged, and the change is the patch
-  `eco/fec_top_eco1.patch`, applied by make to a copy;
-- the change was reviewed before the patch (DR-15 to DR-32 in
-  `doc/design_review.rst`), and each finding has a bench case or a check; the
-  patched top bench's new test `counts` runs them against the patched model
-  cycle for cycle, and the ECO's coverage is 99.0% / 98.6% with every mutant
-  caught;
-- `make eco1` lays the change onto release 1.0.2's routed top in about
-  11 minutes: 197 cells added and 62 removed, every other cell where it was,
-  17 new scan flops in chain 4, two new clock leaves, and 524 nets rerouted;
-- `signoff/fec_top_eco1.toml` signs the ECO off with the top's locked limits,
-  the patched netlist and RTL, and a frozen table against release 1.0.2's
-  routed top (ports, pins, pin order, outline, placement, clock tree), whose
-  exceptions `make eco1-frozen` writes from the stage's own lists;
-- the first build of the ECO swept the clock tree's 79 dummy loads with the
-  old cones and the frozen table excepted them; the sweep now keeps every
-  cell that drove nothing before the change and stops on any clock cell;
-- release 1.1's `fec_top.lef` is byte for byte release 1.0.2's.
+- release 1.1's discard counts are in `rtl/`, `model/` and `tb/`, each file
+  byte for byte release 1.1's patched copy; the ECO's patch, stage and
+  sign-off configuration are gone from the head, and release 1.1 builds from
+  its own commit 44ad714;
+- both levels carry spare groups after the plan in `doc/specification.rst`
+  (Spare cells): 27 spares and 11 ties a group, 21 groups in the lane and 19
+  at the top, each within 290 µm of every logic cell, with a clock gate that
+  clocks the group's flops, taps of the core reset and the scan enable, and
+  every other input tied; the plan was reviewed before the flow changed
+  (DR-33 to DR-39 in `doc/design_review.rst`);
+- `make check-spares` holds both routed levels and their GDS to the plan;
+- the first builds showed that the tree builder balances a closed or empty
+  spare clock gate as if it had no sinks (3.4 to 3.6 ns at slow behind delay
+  chains), so the gates are held open;
+- outline, pins and pin order of both levels are release 1.1's.
 
 Open and estimated (`doc/release.rst` lists each):
 
-- the ECO takes setup margin from the chip's case: +0.096 ns against
-  +0.402 ns in release 1.0.2, at the ECO's `discarded_count[7]`, whose small
-  cells lose 0.45 ns to the PDK's pin capacitances with fill, and at the input
-  stage's `slot_depth[11]` (+0.195 ns), because one cone input loads
-  `net10221`, a 1.5 mm net of release 1.0.2 driven by a `buf_2`, which the
-  stage's repair did not upsize;
-- the ECO's setup target of 0.6 ns at its endpoints is met in the stage's own
-  timing (+0.632 ns) and missed in sign-off's (+0.544 ns at
-  `discarded_count[7]`);
+- the chip's case keeps +0.199 ns of setup at the top (r22; +0.160 ns in
+  r21), against +0.402 ns in release 1.0.2 (release 1.1: +0.096 ns): the third
+  buffer memory's enable loses 0.47 ns to the PDK's views and the fill budget,
+  about the 0.50 ns that the 0.6 ns target allows for;
+- hold at the top is +0.055 ns at sign-off and +0.002 ns on the PDK's views
+  and in the chip's case (r22), because the routed repair counts hold as
+  missed only below zero, and its setup repair can take hold without a second
+  hold repair (in r22 the stage's own extraction read −0.036 ns after it,
+  sign-off +0.055 ns);
+- the spare groups cost about 2.7 mW a level (the spares and the tree's
+  branches to their open clock gates), and the block's power rose from 103.0
+  to 116.4 mW;
+- no fix has been made on the spares, so their reach and their clock, reset
+  and scan connections rest on the plan;
+- two runs of one commit (r21 and r22) built tops that part from the global
+  route on, although the tree stage's log and figures agree; both pass;
 - the block is more than twice the size that the requirements planned (below);
 - the block is delivered without fill; the fill budget of 5% is an
   assumption, as no extraction here counts fill shapes;
 - the lane's `rst_n` arc carries the shift mode's latency-free bound, so it is
-  1.28 ns pessimistic in the functional mode at slow;
+  1.71 ns pessimistic in the functional mode at slow;
 - power comes from simulations without cell delays;
-- the flow's results repeat only at the pinned thread counts (lane 8, top and
-  ECO 6).
+- the flow's results repeat only at the pinned thread counts (lane 8, top 6).
 
 ## RTL freeze
 
@@ -148,10 +148,11 @@ change followed, 8293e2e, which opens every clock gate while its reset is
 low, for the top's gate-level bench that failed at random starts in r11.
 Release 1.0.1 changes no RTL. Release 1.0.2 has one change, f610c03, for the
 collect queue's setup on the PDK's own cell views in r15 (its commit names the
-report and the cycle comparison). Release 1.1 changes no file in `rtl/`: its
-change is the patch in `eco/`, which the ECO stage lays onto release 1.0.2's
-routed top. The outlines at freeze, which the outline target holds
-(`doc/floorplan.rst`, Outlines at RTL freeze):
+report and the cycle comparison). Release 1.1 changed no file in `rtl/`: its
+change was the patch in `eco/`, laid onto release 1.0.2's routed top. Release
+1.2 takes that patch into the source (commit 6d5b260, release 1.1's change
+request), and the RTL is frozen again there. The outlines at freeze, which
+the outline target holds (`doc/floorplan.rst`, Outlines at RTL freeze):
 
 | Level | Die | Core |
 |---|---|---|
@@ -159,9 +160,9 @@ routed top. The outlines at freeze, which the outline target holds
 | fec_top | 4,090.08 × 2,094.12 µm (8.565 mm²) | 4,040.16 × 2,041.20 µm (8.247 mm²) |
 
 The block is more than twice the size that the requirements planned (about
-224,800 placed cells against about 92,000), because of the lane's key
-equation. The corrected planned size and its cause are given once, in
-`doc/specification.rst` (Sizing).
+229,500 placed cells with the spares against about 92,000), because of the
+lane's key equation. The corrected planned size and its cause are given once,
+in `doc/specification.rst` (Sizing).
 
 
 ## Use
