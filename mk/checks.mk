@@ -87,7 +87,9 @@ CI_JOBS ?= 4
 ci-check-kit ci-lane-gpl ci-top-synth: ci-kit
 ci-signoff-early-lane ci-signoff-layout-lane ci-check-floorplan-lane ci-check-floorplan-faults ci-scan-shift-lane: ci-lane-gpl
 ci-signoff-early-top: ci-top-synth
-ci-lane-spares: ci-lane-gpl
+# The spare stage waits for the scan shift, which builds the stitched lane,
+# since two makes that both stitch it write one netlist at once
+ci-lane-spares: ci-scan-shift-lane
 ci-check-spares-placed ci-check-spares-faults: ci-lane-spares
 
 ci-%:
