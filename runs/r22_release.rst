@@ -266,6 +266,16 @@ These are r22's, with the release bars. r21's ``--record`` runs gave SIGNOFF
 PASS with 29 and 30 checks (the record check is not applicable there) and the
 same four parts passing.
 
+CI
+--
+
+CI (``.ci/run`` on a fresh clone with an empty ``HOME``) passed on f88d9a0, 17
+steps. On the next commit it failed once in ``scan-shift-lane`` on a truncated
+``build/fec_lane/3_stitch.v``: the new CI step of the spare stage and the scan
+shift both stitched the lane at once, and one read the netlist while the other
+wrote it. The spare stage now waits for the scan shift (commit bba83b0), which
+changes no build result.
+
 What was not run
 ----------------
 
