@@ -296,7 +296,7 @@ meets a burst in flight, are given in :doc:`interface` (Register ring). The
 node's commands cross into ``clk`` through two-flop synchronizers in both
 directions, so the two clocks need no phase relation.
 
-Since release 1.1 a read of channel 63 returns two 8-bit counts of
+A read of channel 63 returns two 8-bit counts of
 the traffic that the block drops, with status done: the bursts discarded at
 their first beat (channel 48 or above, or unconfigured) in the n field
 (bits 23:16) and the unframed beats in the depth field (bits 10:3). The other

@@ -133,12 +133,15 @@ Bits     Field     Meaning
 0        –         ignored
 =======  ========  ==================================================
 
+A read uses only op and channel.
+
 Response
 ~~~~~~~~
 
 The response replaces the segment at most 5 ``ring_clk`` cycles after the
 update edge. The node is idle again at most 8 cycles after it, and an update
-while it is busy is ignored. A no-operation leaves the segment as it is.
+while it is busy is ignored. An update at the eighth ``ring_clk`` edge after
+the update edge or later is taken. A no-operation leaves the segment as it is.
 
 =======  ==========  ================================================
 Bits     Field       Meaning
@@ -153,16 +156,16 @@ Bits     Field       Meaning
 =======  ==========  ================================================
 
 A refused write returns the channel as it stands. A read or write of channel
-48 or above is refused, except a read of channel 63 in release 1.1. A core reset asserted after the update and before
+48 or above is refused, except a read of channel 63. A core reset asserted after the update and before
 the response replaces the segment may cancel the command, and the response is
-then cancelled, or done if the command had completed first. A command that arrives while the node sees the core in reset is
+then cancelled, or done if the command had completed first. A read or write that arrives while the node sees the core in reset is
 answered cancelled within one ``ring_clk`` cycle and never reaches the core.
 In a refused command of channel 48 or above and in a cancelled command, the
 channel field gives the command's channel and the fields n to configured are
 zero. The host must not shift while the node is busy, because the response
 load takes precedence over a shift.
 
-Release 1.1 answers a read of channel 63 with the discard counts
+A read of channel 63 returns the discard counts
 (:doc:`specification`, Discard counts). The status is done, n holds the
 discarded-burst count, depth holds the unframed-beat count, and t, trials and
 configured are zero. The counts are read as they stand in the cycle before the
@@ -198,11 +201,14 @@ Ring write to a channel whose burst is looked up     The burst takes the values 
 Receive write and readout fetch in the lane memory   The write goes first and the fetch waits
 Two lanes with a beat ready                          The lane of the next codeword in order goes
                                                      first and the other waits
-Core reset during a ring command                     Cancelled, configuration at reset values
+Core reset during a ring command                     Cancelled, or done if the command had
+                                                     completed first, and the configuration at
+                                                     reset values
 Ring reset during a ring command                     Executed whole or not at all, and the
                                                      response is lost
-First beat of a burst while a burst is open          The open burst ends truncated and the new
-                                                     one starts at that beat
+First beat of a burst while a burst is open          The open burst ends with the fault of its
+                                                     byte count (Input stage, rule 6), and the
+                                                     new one starts at that beat
 Read of channel 63 while the counts step            Both counts as they stood in one cycle
                                                      between the update edge and the response;
                                                      which cycle is free

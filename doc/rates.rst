@@ -16,9 +16,9 @@ the last beat carries one byte, so a write-bound rate is 2B/(B+1), for example
 Every figure on this page is derived by stepping the rules of the
 :doc:`specification` (Input stage, Deinterleaver, Dispatch and Lane) cycle by
 cycle, with 255-byte codewords that decode in pass 0 and a MAC that is always
-ready. None of them is measured yet. The top testbench will measure depth 1,
-depth 5 and the short-behind-long mix, and its figures go into the table in
-:doc:`design_review`.
+ready. The top testbench measures depth 1, depth 5 and the short-behind-long
+mix: 1.000, 1.998 and 1.491 bytes a cycle in sign-off's bench of release 1.2
+(runs r21 and r22), and :doc:`design_review` lists them against these figures.
 
 Read time of a burst
 --------------------
@@ -135,7 +135,12 @@ Cycles         What happens
                holds the short burst, which is read only after the long
                one.
 6159           The next long burst starts in slot 0. The short burst is
-               read in the next 258 cycles, while it is being written.
+               read in the next 284 cycles, while it is being written.
+               Its rows wait for credit: each lane still holds the long
+               burst's last codeword, which decodes only once the
+               codeword two before it has left the MAC port (Lane,
+               rules 1 and 2). Its slot is freed 284 cycles after the
+               long burst's in every period.
 =============  ======================================================
 
 Reading the long burst takes 2061 cycles by the deinterleaver's rules alone,

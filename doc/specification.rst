@@ -314,7 +314,8 @@ register being empty) and the first beat can transfer at edge E+2. The ring
 node likewise leaves reset at the second ``ring_clk`` edge after ``ring_rst_n``
 rises and takes a shift or an update first at the edge after that. The lanes'
 ``rst_n`` is the top's synchronized core reset. ``test_mode`` bypasses both
-synchronizers.
+synchronizers. With ``test_mode`` high each domain leaves reset as its reset
+pin rises.
 
 A core reset alone empties the buffer, the dispatch queues, the lanes and the
 output, clears G and Gout, returns every channel to unconfigured, and cancels a
@@ -339,7 +340,8 @@ Reset                     Minimum assertion
 ========================  ==========================================
 
 Both clocks must run during a reset. The length lets the other domain see the
-reset through its synchronizer and clear its half of the handshake.
+reset through its synchronizer and clear its half of the handshake. Outside a
+reset ``ring_clk`` may stop, and the ring's times count its edges.
 
 Sustained rates
 ---------------
