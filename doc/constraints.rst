@@ -161,10 +161,16 @@ is listed here and has its reason in a comment right above it in the SDC.
    * - all
      - ``set_case_analysis`` on ``scan_en`` and ``test_mode``, 0 in func and 1
        in shift
-     - The test controls are static for a whole test or functional session. In
-       func they select the scan flops' data inputs, the clock gates' functional
-       enables and the reset synchronizers. In shift they select the scan
-       inputs, open the clock gates and bypass the synchronizers.
+     - ``test_mode`` is static for a whole test or functional session: in
+       func it keeps the reset synchronizers in the path, in shift it bypasses
+       them. ``scan_en`` is low outside test, and within a test it is high for
+       each shift and low for each capture. In func it selects the scan flops'
+       data inputs and the clock gates' functional enables, in shift the scan
+       inputs and open clock gates. Its changes between shift and capture are
+       timed on their own, flat with the case analysis lifted: the tester
+       makes each change at least the setup time before the next clock edge
+       and no sooner than the hold time after the last one, as
+       :doc:`integration` (Scan enable) gives them.
    * - top, both modes
      - ``set_max_delay -ignore_clock_latency 9.765625`` from ``rst_n`` and
        ``ring_rst_n``, with ``set_false_path -hold``
@@ -192,7 +198,11 @@ same in both modes.
 The sign-off configurations list the matching crossings for the structural
 check: the resets as reset chains in functional mode, request, acknowledge and
 the released resets as synchronizers, and the held command and response as
-data qualified by them. The test controls are listed as static.
+data qualified by them. ``test_mode`` is listed as static for a session.
+``scan_en`` has an entry of its own for func alone, where it is held low, with
+the reason above; sign-off searches func only, and takes an entry of the
+scheme other only where it matches a crossing, so the entry's scheme is
+static.
 
 Floorplan check
 ---------------

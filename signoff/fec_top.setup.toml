@@ -49,8 +49,14 @@ reason = "lockup latches where each top chain enters a lane, open while clk is l
 # Crossings
 [[crossing]]
 scheme = "static"
-from = ["scan_en", "test_mode"]
-reason = "test controls, set before the clocks start and held for the whole test or functional session"
+from = ["test_mode"]
+reason = "test control, set before the clocks start and held for the whole test or functional session"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func"]
+reason = "scan enable from the block's scan_en pin: low outside test, which func holds by case analysis. Within a test it is high for each shift and low for each capture, and the tester changes it between clock edges; those changes are timed flat through the lanes on the routed layout, with the case analysis lifted, and the integration notes (Scan enable) give its setup and hold times at the pin"
 
 [[crossing]]
 scheme = "reset"
