@@ -54,6 +54,8 @@ def read_sessions(folder):
     clocks = {}
     references = {}
     ports = []
+    enables = {}
+    tied = {}
     for mode in MODES:
         for corner in CORNERS:
             log = os.path.join(folder, f"{mode}_{corner}.log")
@@ -78,13 +80,29 @@ def read_sessions(folder):
                     _, _, mode, corner, patterns, clock, direction, *values = fields
                     ports.append((mode, corner, patterns, clock, direction,
                                   [None if v == "none" else float(v) for v in values]))
+                elif fields[1] == "enable":
+                    _, _, mode, corner, clock, count, *values = fields
+                    enables[corner, clock] = [int(count)] + [float(v) for v in values]
+                elif fields[1] == "enable_tied":
+                    _, _, mode, corner, count, total = fields
+                    tied[corner] = (int(count), int(total))
     for mode in MODES:
         for corner in CORNERS:
             for clock in CLOCKS:
                 for group in REGISTER_SETS:
                     if (mode, corner, clock, group) not in clocks:
                         raise Missing(f"the {mode} {corner} session gives no {group} arrival of {clock}")
-    return clocks, references, ports
+    for corner in CORNERS:
+        if corner not in tied:
+            raise Missing(f"the shift {corner} session gives no count of scan enable pins")
+        for clock in CLOCKS:
+            if (corner, clock) not in enables:
+                raise Missing(f"the shift {corner} session gives no scan enable figures for {clock}")
+        reached = sum(enables[corner, clock][0] for clock in CLOCKS)
+        if reached + tied[corner][0] != tied[corner][1]:
+            raise Missing(f"the shift {corner} session counts {reached} timed and {tied[corner][0]} tied "
+                          f"scan enable pins of {tied[corner][1]}")
+    return clocks, references, ports, (enables, tied)
 
 
 # reStructuredText
@@ -176,6 +194,28 @@ def port_tables(ports, source):
                                    "Setup time", "Hold time"], inputs),
         table("Outputs (ns)", ["Ports", "Clock", "Mode", "Corner", "Setup slack", "Hold slack",
                                     "Clock-to-output max", "Clock-to-output min"], outputs),
+    ]
+    return "\n".join(text)
+
+
+def enable_table(enable_figures, source):
+    enables, tied = enable_figures
+    rows = []
+    for clock in CLOCKS:
+        for corner in PORT_CORNERS:
+            count, latest, earliest, setup, hold = enables[corner, clock]
+            rows.append([f"``{clock}``", corner, f"{count:,}", ns(latest), ns(earliest), ns(setup), ns(hold)])
+    tied_count, total = tied["slow"]
+    text = [
+        f"Timing of ``scan_en`` to every scan enable pin, flat through the lanes ({source}), in shift "
+        "with its case analysis lifted. Arrivals count from a change at the ``scan_en`` pin, setup and "
+        "hold times from the capturing edge at the ``clk`` or ``ring_clk`` pin, without the block's "
+        f"clock uncertainty. Of {total:,} scan enable pins (SCE of the scan flops and clock gates, lanes "
+        f"included), {total - tied_count:,} are reached from ``scan_en`` and {tied_count:,} are tied to "
+        "a constant.",
+        "",
+        table("Scan enable (ns)", ["Clock", "Corner", "Pins", "Latest arrival", "Earliest arrival",
+                                   "Setup time", "Hold time"], rows),
     ]
     return "\n".join(text)
 
@@ -303,9 +343,10 @@ def main():
         parts = []
         if arguments.part in ("all", "timing"):
             run_sessions(folder, arguments.reuse)
-            clocks, references, ports = read_sessions(folder)
+            clocks, references, ports, enable_figures = read_sessions(folder)
             parts.append(clock_tables(clocks, references, source))
             parts.append(port_tables(ports, source))
+            parts.append(enable_table(enable_figures, source))
         if arguments.part in ("all", "supplies"):
             parts.append(supply_table(lane_path, top_path, source))
     except Missing as error:

@@ -238,6 +238,20 @@ set groups {
     shift output {scan_out*}
 }
 
+# The ports of a row, each pattern matching at least one
+proc row_ports {direction patterns} {
+    set ports {}
+    foreach pattern $patterns {
+        set matched [get_ports -quiet -filter "direction == $direction" $pattern]
+        if {![llength $matched]} {
+            puts "FAIL ports: the row {$patterns} names $pattern, which matches no $direction port"
+            exit 1
+        }
+        lappend ports {*}$matched
+    }
+    return $ports
+}
+
 proc group_ends {direction ports clock check} {
     if {$direction eq "input"} {
         set ends [find_timing_paths -path_delay $check -from $ports -group_path_count 1000000 -endpoint_path_count 1]
@@ -272,7 +286,20 @@ foreach {group_mode direction patterns} $groups {
     if {$group_mode ne $mode} {
         continue
     }
-    set ports [get_ports -filter "direction == $direction" $patterns]
+    set ports [row_ports $direction $patterns]
+    # Each port of the row must have a timed path of its own in this mode, so
+    # that no row reports another port's figures.
+    foreach port $ports {
+        if {$direction eq "input"} {
+            set timed [find_timing_paths -path_delay min_max -from $port -group_path_count 1 -endpoint_path_count 1]
+        } else {
+            set timed [find_timing_paths -path_delay min_max -to $port -group_path_count 1 -endpoint_path_count 1]
+        }
+        if {![llength $timed]} {
+            puts "FAIL ports: [get_full_name $port] of the row {$patterns} has no timed path in $mode"
+            exit 1
+        }
+    }
     foreach clock {clk ring_clk} {
         set setup [worst_slack [group_ends $direction $ports $clock max]]
         set hold [worst_slack [group_ends $direction $ports $clock min]]
@@ -298,7 +325,7 @@ foreach {group_mode direction patterns} $groups {
     if {$group_mode ne $mode} {
         continue
     }
-    set ports [get_ports -filter "direction == $direction" $patterns]
+    set ports [row_ports $direction $patterns]
     foreach clock {clk ring_clk} {
         if {![info exists budget($patterns,$clock)]} {
             continue
@@ -338,6 +365,96 @@ foreach {group_mode direction patterns} $groups {
         # Inputs give setup then hold time, outputs the latest then earliest clock-to-output
         record port $mode $corner $patterns $clock $direction {*}$budget($patterns,$clock) $late $early
     }
+}
+
+# Scan enable
+# Each mode holds scan_en by case analysis, so the port rows above get no path
+# from it. Within a test it falls before each capture edge and rises after it,
+# so its own timing is measured here, in shift with test_mode still high: the
+# case analysis is lifted, and the pin is taken to change at the clock edge at
+# the clk or ring_clk pin (input delay 0, the uncertainty already out). Every
+# scan enable pin, the SCE of each scan flop and clock gate in the top and the
+# lanes, must be reached from the pin or be tied to a constant.
+if {$mode eq "shift"} {
+    set enable_pins [get_pins -hierarchical */SCE]
+    if {![llength $enable_pins]} {
+        puts "FAIL enable: the netlists have no scan enable pin"
+        exit 1
+    }
+    set scan_enable [get_ports scan_en]
+    unset_case_analysis $scan_enable
+    set_input_delay 0 -clock clk $scan_enable
+    set_input_delay 0 -clock ring_clk -add_delay $scan_enable
+    foreach check {max min} {
+        foreach end [find_timing_paths -path_delay $check -from $scan_enable -to $enable_pins \
+                -group_path_count 10000000 -endpoint_path_count 2] {
+            set pin [get_full_name [get_property $end endpoint]]
+            set arrival [sta::time_sta_ui [$end data_arrival_time]]
+            if {$check eq "max"} {
+                if {![info exists latest($pin)] || $arrival > $latest($pin)} {
+                    set latest($pin) $arrival
+                }
+            } elseif {![info exists earliest($pin)] || $arrival < $earliest($pin)} {
+                set earliest($pin) $arrival
+            }
+            # Setup and hold times at the pin come from paths within one
+            # clock; those between the clocks are bounded by the SDC's
+            # maximum delay and give only the arrival.
+            set launch [get_property $end startpoint_clock]
+            set capture [$end target_clk]
+            if {[$end is_path_delay] || $launch eq "NULL" || $capture eq "NULL"
+                    || [get_name $launch] ne [get_name $capture]} {
+                continue
+            }
+            set clock [get_name $capture]
+            set enable_clock($pin) $clock
+            set slack [sta::time_sta_ui [$end slack]]
+            if {$check eq "max"} {
+                set value [expr {[get_property [get_clocks $clock] period] - $slack}]
+                if {![info exists enable_setup($clock)] || $value > $enable_setup($clock)} {
+                    set enable_setup($clock) $value
+                }
+            } else {
+                set value [expr {-$slack}]
+                if {![info exists enable_hold($clock)] || $value > $enable_hold($clock)} {
+                    set enable_hold($clock) $value
+                }
+            }
+        }
+    }
+    set tied 0
+    set missed {}
+    foreach pin $enable_pins {
+        set name [get_full_name $pin]
+        if {[info exists latest($name)] && [info exists earliest($name)] && [info exists enable_clock($name)]} {
+            lappend enable_latest($enable_clock($name)) $latest($name)
+            lappend enable_earliest($enable_clock($name)) $earliest($name)
+        } elseif {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            incr tied
+        } else {
+            lappend missed $name
+        }
+    }
+    if {[llength $missed]} {
+        puts "FAIL enable: [llength $missed] scan enable pins are neither timed from scan_en nor tied, such as [lrange $missed 0 9]"
+        exit 1
+    }
+    foreach clock {clk ring_clk} {
+        if {![info exists enable_latest($clock)]} {
+            puts "FAIL enable: scan_en reaches no scan enable pin clocked by $clock"
+            exit 1
+        }
+        if {![info exists enable_setup($clock)] || ![info exists enable_hold($clock)]} {
+            puts "FAIL enable: no setup or hold check from scan_en at the $clock scan enable pins"
+            exit 1
+        }
+        # Pins, latest and earliest arrival after the pin, setup and hold times
+        record enable $mode $corner $clock [llength $enable_latest($clock)] \
+            [format %.4f [tcl::mathfunc::max {*}$enable_latest($clock)]] \
+            [format %.4f [tcl::mathfunc::min {*}$enable_earliest($clock)]] \
+            [format %.4f $enable_setup($clock)] [format %.4f $enable_hold($clock)]
+    }
+    record enable_tied $mode $corner $tied [llength $enable_pins]
 }
 
 puts "figures done: mode $mode, corner $signoff_corner"
