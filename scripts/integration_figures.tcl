@@ -234,7 +234,7 @@ set groups {
     func output {dmd_ready mac_valid mac_data* mac_status*}
     func input {ring_si ring_shift ring_update}
     func output {ring_so}
-    shift input {scan_en scan_in*}
+    shift input {scan_in*}
     shift output {scan_out*}
 }
 
