@@ -193,9 +193,9 @@ Bits     Field       Read of channel 63
 Requests that meet
 ------------------
 
-===================================================  ============================================
+===================================================  ==============================================
 Case                                                 Outcome
-===================================================  ============================================
+===================================================  ==============================================
 Ring write to a channel whose burst is looked up     The burst takes the values before or after
                                                      the write, whole; which one is free
 Receive write and readout fetch in the lane memory   The write goes first and the fetch waits
@@ -209,7 +209,7 @@ Ring reset during a ring command                     Executed whole or not at al
 First beat of a burst while a burst is open          The open burst ends with the fault of its
                                                      byte count (Input stage, rule 6), and the
                                                      new one starts at that beat
-Read of channel 63 while the counts step            Both counts as they stood in one cycle
+Read of channel 63 while the counts step             Both counts as they stood in one cycle
                                                      between the update edge and the response;
                                                      which cycle is free
 First beat looked up as a ring write configures      A burst that takes the values before the write
@@ -217,4 +217,4 @@ its channel                                          is discarded and counted, o
                                                      after is decoded and not counted
 Core reset during a read of channel 63               Cancelled, or done with the counts as they
                                                      stood, and both counts cleared
-===================================================  ============================================
+===================================================  ==============================================

@@ -262,8 +262,8 @@ Figure (typical)       r13                 r14 and r15
 =====================  ==================  ==================
 Lane run               latency             workload
 Lane power             20.53 mW            18.99 mW
-  internal / switching 14.62 / 5.90 mW     13.96 / 5.03 mW
-  clock                8.38 mW             8.19 mW
+Internal / switching   14.62 / 5.90 mW     13.96 / 5.03 mW
+Clock                  8.38 mW             8.19 mW
 Top power, workload    109.2 mW            103.0 mW
 Top supply current     91.0 mA             85.9 mA
 =====================  ==================  ==================

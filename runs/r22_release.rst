@@ -133,7 +133,7 @@ joined to a net of the logic (``FAIL inputs``).
 Against the plan            fec_lane          fec_top
 ==========================  ================  ================
 Groups (planned)            21 (21)           19 (19)
-Spares by kind, each group  4 flops, 20 gates, a clock gate, 2 taps
+Spares in each group        27                27
 Tie cells                   231               209
 Spare cells in all          798               722
 Share of placed cells       1.6%              3.0%
@@ -141,7 +141,8 @@ Group radius (30 µm)        28.3 µm           25.8 µm
 D measured (290 µm)         268.1 µm          269.5 µm
 ==========================  ================  ================
 
-The block holds 4 × 798 + 722 = 3,914 cells of spare groups.
+Each group's 27 spares are 4 flops, 20 gates, a clock gate and 2 taps. The
+block holds 4 × 798 + 722 = 3,914 cells of spare groups.
 
 Before and after
 ----------------
