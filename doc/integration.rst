@@ -12,11 +12,12 @@ Views
 
 ``make handoff`` builds every view into ``build/handoff`` from the final
 databases of both levels and the installed tools, and checks each one. The
-figures below are release 1.2's from run r21, the ``--record`` run of the
-release's content, unless a table names another run. The release run r22
-built the same lane and a top that parts from r21's at the global route, with
-+0.673 ns of setup and +0.055 ns of hold at sign-off against r21's +0.613 and
-+0.064 ns (``runs/r22_release.rst``).
+figures below are release 1.2.1's from run r23 (``runs/r23_release.rst``),
+unless a table names another run. r23 built both levels from the RTL in a
+fresh clone, as the release run of 1.2 (r22) did, and gave r22's figures at
+both levels; run r21, the ``--record`` run of release 1.2's content, built a
+top that parts from these at the global route, with +0.613 ns of setup and
++0.064 ns of hold at sign-off against +0.673 and +0.055 ns.
 
 =========  ====================================================================
 View       Contents
@@ -93,9 +94,9 @@ corner, the top's pairs under the copies of the SDC and the lanes' views
 under the lane's own constraints, and fails where any figure is more than
 1 ps optimistic. ``make handoff`` runs it, and shows release 1.0's model,
 which the generator alone wrote, failing it by up to 2.99 ns against this
-release's routed top (run r21).
+release's routed top (run r23).
 
-.. list-table:: Views against the routed levels, run r21 (ps; no figure is optimistic by more than 0.2 ps)
+.. list-table:: Views against the routed levels, run r23 (ps; no figure is optimistic by more than 0.2 ps)
    :header-rows: 1
 
    * - Views
@@ -117,7 +118,7 @@ release's routed top (run r21).
    * - ``fec_top`` pairs
      - shift
      - 533
-     - 10.5 / 5.8 / 4.7 (``rst_n``), other pins 1.1
+     - 10.5 / 5.7 / 4.6 (``rst_n``), other pins 1.1
 
 The lanes' views, with which the top is built and signed off, are written the
 same way from the routed lane, one library a corner for both modes and both
@@ -210,7 +211,7 @@ for hold, with 5% OCV and setup uncertainties of 0.3 ns on ``clk`` and 1.5 ns
 on ``ring_clk`` (50 ps for hold).
 
 The insertion delay below runs from the clock pin of ``fec_top`` to the
-registers, flat through the lanes, on release 1.2's routed layout of run r21
+registers, flat through the lanes, on the routed layout of run r23
 and sign-off's extraction
 (``scripts/integration_figures.py``). The port registers are the first
 register behind each input and the last ahead of each output. Each register's
@@ -222,39 +223,39 @@ is the largest less the smallest.
    ============  ===========  ======  =============================  =====  =====  =====  =====  =====
    Clock         Mode         Corner  Registers                      Count  Min    Mean   Max    Skew
    ============  ===========  ======  =============================  =====  =====  =====  =====  =====
-   ``clk``       func         slow    port registers                 190    3.662  3.879  4.120  0.458
-   ``clk``       func         slow    top registers                  3285   3.744  3.985  4.380  0.635
-   ``clk``       func         slow    all registers, lanes included  20221  3.457  3.829  4.380  0.923
-   ``clk``       shift        slow    port registers                 189    3.662  3.879  4.120  0.458
-   ``clk``       shift        slow    top registers                  3285   3.744  3.985  4.380  0.635
-   ``clk``       shift        slow    all registers, lanes included  20221  3.457  3.829  4.380  0.923
-   ``clk``       func         typ     port registers                 190    2.334  2.470  2.635  0.301
-   ``clk``       func         typ     top registers                  3285   2.377  2.539  2.793  0.415
-   ``clk``       func         typ     all registers, lanes included  20221  2.219  2.459  2.793  0.574
-   ``clk``       shift        typ     port registers                 189    2.334  2.470  2.635  0.301
-   ``clk``       shift        typ     top registers                  3285   2.377  2.539  2.793  0.415
-   ``clk``       shift        typ     all registers, lanes included  20221  2.219  2.459  2.793  0.574
-   ``clk``       func         fast    port registers                 190    1.620  1.717  1.826  0.206
-   ``clk``       func         fast    top registers                  3285   1.636  1.759  1.932  0.296
-   ``clk``       func         fast    all registers, lanes included  20221  1.532  1.705  1.932  0.400
-   ``clk``       shift        fast    port registers                 189    1.620  1.717  1.826  0.206
-   ``clk``       shift        fast    top registers                  3285   1.636  1.759  1.932  0.296
-   ``clk``       shift        fast    all registers, lanes included  20221  1.532  1.705  1.932  0.400
-   ``ring_clk``  func, shift  slow    port registers                 66     0.546  0.549  0.553  0.007
-   ``ring_clk``  func, shift  slow    top registers                  73     0.546  0.549  0.553  0.007
-   ``ring_clk``  func, shift  slow    all registers, lanes included  73     0.546  0.549  0.553  0.007
-   ``ring_clk``  func, shift  typ     port registers                 66     0.342  0.345  0.348  0.006
-   ``ring_clk``  func, shift  typ     top registers                  73     0.342  0.346  0.348  0.006
-   ``ring_clk``  func, shift  typ     all registers, lanes included  73     0.342  0.346  0.348  0.006
-   ``ring_clk``  func, shift  fast    port registers                 66     0.224  0.227  0.231  0.006
-   ``ring_clk``  func, shift  fast    top registers                  73     0.224  0.228  0.231  0.006
-   ``ring_clk``  func, shift  fast    all registers, lanes included  73     0.224  0.228  0.231  0.006
+   ``clk``       func         slow    port registers                 190    3.657  3.869  4.128  0.471
+   ``clk``       func         slow    top registers                  3285   3.736  3.982  4.382  0.646
+   ``clk``       func         slow    all registers, lanes included  20221  3.451  3.825  4.382  0.931
+   ``clk``       shift        slow    port registers                 189    3.657  3.869  4.128  0.471
+   ``clk``       shift        slow    top registers                  3285   3.736  3.982  4.382  0.646
+   ``clk``       shift        slow    all registers, lanes included  20221  3.451  3.825  4.382  0.931
+   ``clk``       func         typ     port registers                 190    2.330  2.463  2.644  0.313
+   ``clk``       func         typ     top registers                  3285   2.372  2.536  2.799  0.427
+   ``clk``       func         typ     all registers, lanes included  20221  2.215  2.456  2.799  0.584
+   ``clk``       shift        typ     port registers                 189    2.330  2.463  2.644  0.313
+   ``clk``       shift        typ     top registers                  3285   2.372  2.536  2.799  0.427
+   ``clk``       shift        typ     all registers, lanes included  20221  2.215  2.456  2.799  0.584
+   ``clk``       func         fast    port registers                 190    1.617  1.712  1.831  0.213
+   ``clk``       func         fast    top registers                  3285   1.633  1.757  1.937  0.304
+   ``clk``       func         fast    all registers, lanes included  20221  1.530  1.704  1.937  0.408
+   ``clk``       shift        fast    port registers                 189    1.617  1.713  1.831  0.213
+   ``clk``       shift        fast    top registers                  3285   1.633  1.757  1.937  0.304
+   ``clk``       shift        fast    all registers, lanes included  20221  1.530  1.704  1.937  0.408
+   ``ring_clk``  func, shift  slow    port registers                 66     0.545  0.548  0.552  0.007
+   ``ring_clk``  func, shift  slow    top registers                  73     0.545  0.549  0.552  0.007
+   ``ring_clk``  func, shift  slow    all registers, lanes included  73     0.545  0.549  0.552  0.007
+   ``ring_clk``  func, shift  typ     port registers                 66     0.342  0.345  0.347  0.005
+   ``ring_clk``  func, shift  typ     top registers                  73     0.342  0.345  0.347  0.005
+   ``ring_clk``  func, shift  typ     all registers, lanes included  73     0.342  0.345  0.347  0.005
+   ``ring_clk``  func, shift  fast    port registers                 66     0.224  0.227  0.230  0.006
+   ``ring_clk``  func, shift  fast    top registers                  73     0.224  0.227  0.230  0.006
+   ``ring_clk``  func, shift  fast    all registers, lanes included  73     0.224  0.227  0.230  0.006
    ============  ===========  ======  =============================  =====  =====  =====  =====  =====
 
 The port budgets count from the register that the SDC picks nearest the mean
-arrival at the top's own registers, 3.986 ns at slow, 2.539 ns at typical and
-1.759 ns at fast on ``clk``, and 0.549, 0.345 and 0.228 ns on ``ring_clk``
-(run r21). The chip's tree should balance the ``clk`` pin against the
+arrival at the top's own registers, 3.982 ns at slow, 2.536 ns at typical and
+1.757 ns at fast on ``clk``, and 0.549, 0.345 and 0.227 ns on ``ring_clk``
+(run r23). The chip's tree should balance the ``clk`` pin against the
 demodulator's and the MAC's registers by that delay. The last column below is
 the port register farthest from that register's arrival.
 
@@ -263,15 +264,15 @@ the port register farthest from that register's arrival.
    ============  ===========  ======  ===========================================  =======  ========  ======================
    Clock         Mode         Corner  Reference register                           Arrival  Top mean  Farthest port register
    ============  ===========  ======  ===========================================  =======  ========  ======================
-   ``clk``       func         slow    ``u_config.entry[25].fields[13]$_DFF_PN0_``  3.986    3.985     0.323
-   ``clk``       shift        slow    ``u_config.entry[25].fields[13]$_DFF_PN0_``  3.986    3.985     0.323
-   ``clk``       func         typ     ``u_config.entry[0].fields[3]$_DFF_PN0_``    2.539    2.539     0.205
-   ``clk``       shift        typ     ``u_config.entry[0].fields[3]$_DFF_PN0_``    2.539    2.539     0.205
-   ``clk``       func         fast    ``u_collect.u_bursts.entries[593]$_DFF_P_``  1.759    1.759     0.139
-   ``clk``       shift        fast    ``u_collect.u_bursts.entries[593]$_DFF_P_``  1.759    1.759     0.139
-   ``ring_clk``  func, shift  slow    ``u_ring_node.segment[12]$_DFFE_PN0P_``      0.549    0.549     0.004
-   ``ring_clk``  func, shift  typ     ``u_ring_node.segment[8]$_DFFE_PN0P_``       0.345    0.346     0.003
-   ``ring_clk``  func, shift  fast    ``u_ring_node.segment[6]$_DFFE_PN0P_``       0.228    0.228     0.004
+   ``clk``       func         slow    ``u_collect.u_bursts.entries[591]$_DFF_P_``  3.982    3.982     0.325
+   ``clk``       shift        slow    ``u_collect.u_bursts.entries[591]$_DFF_P_``  3.982    3.982     0.325
+   ``clk``       func         typ     ``u_config.entry[7].fields[20]$_DFF_PN0_``   2.536    2.536     0.206
+   ``clk``       shift        typ     ``u_config.entry[7].fields[20]$_DFF_PN0_``   2.536    2.536     0.206
+   ``clk``       func         fast    ``u_buffer.capture3[41]$_DFF_P_``            1.757    1.757     0.139
+   ``clk``       shift        fast    ``u_buffer.capture3[41]$_DFF_P_``            1.757    1.757     0.139
+   ``ring_clk``  func, shift  slow    ``u_ring_reset.stage1$_DFF_PN0_``            0.549    0.549     0.004
+   ``ring_clk``  func, shift  typ     ``u_ring_node.segment[7]$_DFFE_PN0P_``       0.345    0.345     0.003
+   ``ring_clk``  func, shift  fast    ``ring_command[19]$_DFFE_PP_``               0.227    0.227     0.003
    ============  ===========  ======  ===========================================  =======  ========  ======================
 
 Resets
@@ -343,10 +344,17 @@ load.
      - func
      -
      - 0.0 and 20 ns
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_in``
      - ``clk`` and ``ring_clk``
      - shift
      - 0.2 and 20 ns
+     -
+   * - ``scan_en``
+     - ``clk`` and ``ring_clk``
+     - test, between shift and capture
+     - no budget: each change reaches the pin at least 9.450 ns before the
+       next edge, and may come from the last edge on (hold time −0.107 ns;
+       run r23, Scan enable)
      -
    * - ``scan_out``
      - ``clk`` and ``ring_clk``
@@ -358,8 +366,8 @@ At 102.4 MHz this leaves the demodulator 4.4 ns after the clock edge to drive
 its beat to the block's pins, and gives the MAC 4.9 ns from the block's pins to
 its own registers.
 
-The block meets every budget. The tables below are release 1.2's timing at
-the pins, flat through the lanes (run r21). Slack is taken with the SDC's
+The block meets every budget. The tables below are the timing at the pins,
+flat through the lanes (run r23). Slack is taken with the SDC's
 clock uncertainty. The times at the pins leave it out and count from the clock
 edge at the ``clk`` or ``ring_clk`` pin, setup and hold times from the
 capturing edge and clock-to-output from the launching one. A negative setup
@@ -370,14 +378,14 @@ time means that data may arrive after the clock edge at the pin.
    ============================================  ============  =====  ======  ===========  ==========  ==========  =========
    Ports                                         Clock         Mode   Corner  Setup slack  Hold slack  Setup time  Hold time
    ============================================  ============  =====  ======  ===========  ==========  ==========  =========
-   ``dmd_valid``, ``dmd_data``, ``mac_ready``    ``clk``       func   slow    0.969        0.360       -0.089      3.576
-   ``ring_si``, ``ring_shift``, ``ring_update``  ``ring_clk``  func   slow    25.667       0.848       2.256       -0.176
-   ``dmd_valid``, ``dmd_data``, ``mac_ready``    ``clk``       func   fast    3.542        0.221       -0.323      1.600
-   ``ring_si``, ``ring_shift``, ``ring_update``  ``ring_clk``  func   fast    27.413       0.417       0.849       -0.051
-   ``scan_en``, ``scan_in``                      ``clk``       shift  slow    27.683       0.499       -2.168      3.437
-   ``scan_en``, ``scan_in``                      ``ring_clk``  shift  slow    27.730       0.646       0.193       0.026
-   ``scan_en``, ``scan_in``                      ``clk``       shift  fast    28.771       0.259       -0.917      1.562
-   ``scan_en``, ``scan_in``                      ``ring_clk``  shift  fast    28.221       0.324       0.040       0.042
+   ``dmd_valid``, ``dmd_data``, ``mac_ready``    ``clk``       func   slow    1.003        0.374       -0.118      3.559
+   ``ring_si``, ``ring_shift``, ``ring_update``  ``ring_clk``  func   slow    25.700       0.844       2.224       -0.173
+   ``dmd_valid``, ``dmd_data``, ``mac_ready``    ``clk``       func   fast    3.553        0.225       -0.332      1.593
+   ``ring_si``, ``ring_shift``, ``ring_update``  ``ring_clk``  func   fast    27.415       0.415       0.847       -0.050
+   ``scan_in``                                   ``clk``       shift  slow    27.673       0.500       -2.154      3.432
+   ``scan_in``                                   ``ring_clk``  shift  slow    27.730       0.646       0.194       0.025
+   ``scan_in``                                   ``clk``       shift  fast    28.765       0.259       -0.910      1.560
+   ``scan_in``                                   ``ring_clk``  shift  fast    28.221       0.324       0.040       0.042
    ============================================  ============  =====  ======  ===========  ==========  ==========  =========
 
 .. table:: Outputs (ns)
@@ -385,18 +393,19 @@ time means that data may arrive after the clock edge at the pin.
    ==========================================================  ============  =====  ======  ===========  ==========  ===================  ===================
    Ports                                                       Clock         Mode   Corner  Setup slack  Hold slack  Clock-to-output max  Clock-to-output min
    ==========================================================  ============  =====  ======  ===========  ==========  ===================  ===================
-   ``dmd_ready``, ``mac_valid``, ``mac_data``, ``mac_status``  ``clk``       func   slow    1.772        0.503       6.978                4.339
-   ``ring_so``                                                 ``ring_clk``  func   slow    27.821       0.546       1.256                1.118
-   ``dmd_ready``, ``mac_valid``, ``mac_data``, ``mac_status``  ``clk``       func   fast    3.429        0.169       2.983                1.889
-   ``ring_so``                                                 ``ring_clk``  func   fast    28.230       0.188       0.509                0.454
-   ``scan_out``                                                ``clk``       shift  slow    27.633       0.983       6.252                4.819
-   ``scan_out``                                                ``ring_clk``  shift  slow    27.544       0.759       1.533                1.331
-   ``scan_out``                                                ``clk``       shift  fast    28.714       0.319       2.833                2.040
+   ``dmd_ready``, ``mac_valid``, ``mac_data``, ``mac_status``  ``clk``       func   slow    1.780        0.495       6.967                4.327
+   ``ring_so``                                                 ``ring_clk``  func   slow    27.815       0.550       1.261                1.122
+   ``dmd_ready``, ``mac_valid``, ``mac_data``, ``mac_status``  ``clk``       func   fast    3.432        0.163       2.978                1.882
+   ``ring_so``                                                 ``ring_clk``  func   fast    28.228       0.189       0.510                0.455
+   ``scan_out``                                                ``clk``       shift  slow    27.601       0.985       6.280                4.818
+   ``scan_out``                                                ``ring_clk``  shift  slow    27.544       0.759       1.532                1.330
+   ``scan_out``                                                ``clk``       shift  fast    28.691       0.321       2.853                2.039
    ``scan_out``                                                ``ring_clk``  shift  fast    28.141       0.255       0.598                0.521
    ==========================================================  ============  =====  ======  ===========  ==========  ===================  ===================
 
 In shift mode the scan pins keep at least 27.5 ns of setup slack and 0.25 ns
-of hold slack at either clock (run r21).
+of hold slack at either clock (run r23). ``scan_en`` has no row here: both
+modes hold it by case analysis, and its own figures are under Scan enable.
 
 Power
 -----
@@ -415,7 +424,7 @@ ring is the chip's own. A chip strap on TopMetal2 wider than 5 µm that runs
 beside the ring for more than 50 µm must keep 5 µm from it (rule TM2.bR of the
 kit).
 
-Supply figures at the typical corner come from sign-off (run r21). Current
+Supply figures at the typical corner come from sign-off (run r23). Current
 is the power over the corner's VDD. The drop is static, the top's from its
 ring to the lane pins and the lane's from its pins to its cells, and the worst
 path adds the two levels' worst points.
@@ -522,7 +531,7 @@ block's sign-off has not counted, and how much the kit's fill adds is not
 measured here. The block is closed with a fill budget of 5% of every
 capacitance on the PDK's own cell views (:doc:`constraints`, Setup margin for
 the chip), which ``make signoff`` checks (``check-flat-fill``). In release 1.2
-that case keeps +0.160 ns of setup and +0.011 ns of hold (run r21), against
+that case keeps +0.199 ns of setup and +0.002 ns of hold (run r23), against
 +0.402 and +0.061 ns in release 1.0.2. The sweep below is release 1.0.2's and
 was not repeated:
 
@@ -571,7 +580,42 @@ where each top chain enters a lane. The chains shift at 20 MHz with
 synchronizers, so the chip's test controller must hold ``rst_n`` and
 ``ring_rst_n`` high during shift. Every chain was shifted through on run
 r13's final netlist (``make scan-shift``), on release 1.1's in runs r18 and
-r19, and on release 1.2's in runs r21 and r22.
+r19, on release 1.2's in runs r21 and r22, and in run r23.
+
+Scan enable
+-----------
+
+``scan_en`` is high for each shift and low for each capture, and low outside
+test. Both modes hold it by case analysis, so neither times its changes, and
+the block's timing views carry no arc of it. Its changes are timed here, in
+shift with ``test_mode`` high and the case analysis lifted, from the
+``scan_en`` pin to the scan enable pin (SCE) of every scan flop and clock
+gate, flat through the lanes, on the routed layout of run r23 with sign-off's
+extraction (``scripts/integration_figures.py``). The setup time is how long
+before the capturing edge at the ``clk`` or ``ring_clk`` pin a change must
+reach the ``scan_en`` pin, and the hold time how long after the last edge it
+must wait; a negative hold time means that it may change that much before the
+edge. Of the block's 20,605 scan enable pins, 20,090 are reached from
+``scan_en``; the other 515 belong to the spare groups' flops and clock gates
+and are tied.
+
+.. table:: Scan enable (ns)
+
+   ============  ======  ======  ==============  ================  ==========  =========
+   Clock         Corner  Pins    Latest arrival  Earliest arrival  Setup time  Hold time
+   ============  ======  ======  ==============  ================  ==========  =========
+   ``clk``       slow    20,017  12.415          4.381             9.450       -0.319
+   ``clk``       fast    20,017  5.003           1.926             3.668       -0.107
+   ``ring_clk``  slow    73      7.162           5.306             7.019       -5.026
+   ``ring_clk``  fast    73      3.060           2.275             2.988       -2.141
+   ============  ======  ======  ==============  ================  ==========  =========
+
+The chip's test controller must therefore bring each change of ``scan_en``
+to the block's pin at least 9.450 ns before the next ``clk`` or ``ring_clk``
+edge at the block's clock pins, and may make it at the edge before (the worst
+hold time is −0.107 ns, at fast); the chip adds its own clock uncertainty and
+wire. At the 20 MHz shift rate that is 9.45 of the 50 ns between edges.
+Capture at 102.4 MHz is not a mode of the block, and no run times it.
 
 Spare cells
 -----------
@@ -625,7 +669,7 @@ Estimates and limits
   of 5% more capacitance on the PDK's own cell views (Metal density, above).
 - On the PDK's own cell views (revision 0.1.4, whose pin capacitances lie
   about 7% above the copies that sign-off reads) the block meets setup flat
-  with +0.363 ns and hold with +0.011 ns, where sign-off's views give +0.613
-  and +0.064 ns (run r21).
+  with +0.355 ns and hold with +0.002 ns, where sign-off's views give +0.673
+  and +0.055 ns (run r23).
 - Bursts shorter than two bytes a cycle are decoded at the rates given in
   :doc:`rates`, below the two bytes a cycle of the workload.

@@ -1,17 +1,53 @@
-Release 1.2
-===========
+Release 1.2.1
+=============
 
-Release 1.2 of the upstream burst decoder is commit f88d9a0. It is the hard
+Release 1.2.1 of the upstream burst decoder is commit 9108af8. It is release
+1.2's block (commit f88d9a0): the same RTL, constraints, flow and settings,
+and so the same layout, with ``scan_en`` given its own reason in the
+sign-off configurations and timed on its own for the chip. It is the hard
 macro ``fec_top``, with four hardened ``fec_lane`` partitions and eight SRAMs
-inside, on IHP SG13G2 at 102.4 MHz, built by the main flow from RTL that
-holds release 1.1's discard counts, with spare cells in the base layers of
-both levels for metal-only changes. Run r22 built it from a fresh clone of
-that commit with ``build/`` linked to an empty folder and signed off
-``fec_lane`` and ``fec_top`` with the release bars, in one ``make signoff``
-that exited 0 with every own check passing, the spare check included.
+inside, on IHP SG13G2 at 102.4 MHz. Run r23 built it from a fresh clone with
+``build/`` linked to an empty folder and signed off ``fec_lane`` and
+``fec_top`` with the release bars, in one ``make signoff`` that exited 0 with
+every own check passing, and gave release 1.2's run r22 figures at both
+levels (``runs/r23_release.rst``).
+
+Changes since release 1.2
+-------------------------
+
+- ``signoff/fec_lane.toml`` and ``signoff/fec_top.setup.toml``: ``test_mode``
+  keeps the static crossing entry, set for a whole test or functional
+  session. ``scan_en`` has an entry of its own, for the functional mode where
+  it is held low, whose reason says that within a test it is high for each
+  shift and low for each capture and where those changes are timed. The
+  exception table of :doc:`constraints` says the same.
+- :doc:`integration` (Scan enable) gives ``scan_en``'s measured timing in
+  place of the shift budget of 0.2 and 20 ns that no run had backed: from the
+  pin to all 20,090 scan enable pins that it reaches, flat through the lanes,
+  its latest arrival at slow (12.415 ns) and earliest at fast (1.926 ns), and
+  the setup and hold times at the pin (9.450 ns and −0.107 ns at worst). The
+  hand-off views carry no arc of ``scan_en``, as before.
+- ``scripts/integration_figures.tcl`` fails when a port that a row of the
+  integration notes names has no timed path of its own, so that no row can
+  carry another port's figures; it failed on release 1.2's row
+  ``scan_en``, ``scan_in`` before that row was split.
+- Documents: the ring, reset and rate passages of :doc:`interface`,
+  :doc:`specification` and :doc:`rates` that were false or left a case open.
+
+The release commit's ``runs/signoff.csv`` is release 1.2's, from run r21, and
+r23's sign-off compared its figures with it (the record check passed at both
+levels).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit f88d9a0, built and signed off by run r22
+(``runs/r22_release.rst``). It is built by the main flow from RTL that holds
+release 1.1's discard counts, with spare cells in the base layers of both
+levels for metal-only changes.
 
 Changes since release 1.1
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 (commit 44ad714, runs r18 and r19, ``runs/r19_release.rst``) laid
 the discard counts onto release 1.0.2's routed top by an ECO. Release 1.2 is
@@ -75,7 +111,8 @@ folder::
     make density-report
 
 The first command builds both levels from the RTL to GDS and runs sign-off and
-the project's own checks on them (2 hours 1 minute in r22). The second writes and
+the project's own checks on them (2 hours 1 minute in r22; r23 built the
+layouts in 1 hour 37 minutes and then ran it in 59 minutes). The second writes and
 checks the views, the third measures the density of the delivered GDS. The
 flow runs the lane at 8 threads and the top at 6, and repeats its results only
 at those counts.
@@ -99,13 +136,14 @@ Release    Commit    ``make signoff``    What it builds and signs off
 =========  ========  ==================  ==================================================
 
 The times were measured on this machine's 15 cores. Neither release was
-rebuilt for release 1.2.
+rebuilt for release 1.2 or 1.2.1.
 
 Sign-off
 --------
 
-Run r22 (``runs/r22_release.rst``) gives these verdicts, with every check
-passing under the release bars and ``signoff/pending`` empty:
+Run r23 (``runs/r23_release.rst``) gives these verdicts, with every check
+passing under the release bars and ``signoff/pending`` empty, and every
+figure below equal to release 1.2's run r22:
 
 .. code-block:: text
 
@@ -113,7 +151,7 @@ passing under the release bars and ``signoff/pending`` empty:
    SIGNOFF PASS fec_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 ================================  ==============  ==============  ==============
-Figure                            fec_lane        fec_top 1.2     fec_top 1.1
+Figure                            fec_lane        fec_top 1.2.1   fec_top 1.1
 ================================  ==============  ==============  ==============
 Setup slack, slow                 +0.389 ns       +0.673 ns       +0.515 ns
 Hold slack, fast                  +0.081 ns       +0.055 ns       +0.126 ns
@@ -136,7 +174,7 @@ check on both levels and their GDS with its fault cases, and the comparison of
 both levels' timing views with their routed levels.
 
 =======================================  ==================  ==================
-Flat timing of the whole block, 1.2      Setup, slow         Hold, fast
+Flat timing of the whole block, 1.2.1    Setup, slow         Hold, fast
 =======================================  ==================  ==================
 Sign-off's views                         +0.673 ns           +0.055 ns
 The PDK's views                          +0.355 ns           +0.002 ns
@@ -145,8 +183,8 @@ The PDK's views, fill budget (5%)        +0.199 ns           +0.002 ns
 
 Release 1.1's figures in the same three sessions are +0.515, +0.365 and
 +0.096 ns of setup and +0.091, +0.062 and +0.061 ns of hold. r21, the
-``--record`` run of the same content, built a top that differs from r22's
-from the global route on, with +0.613, +0.363 and +0.160 ns of setup and
+``--record`` run of release 1.2's content, built a top that differs from
+r22's and r23's from the global route on, with +0.613, +0.363 and +0.160 ns of setup and
 +0.064, +0.011 and +0.011 ns of hold.
 
 Open and estimated
@@ -160,8 +198,18 @@ Open and estimated
 - Hold at the top is +0.055 ns at sign-off and +0.002 ns on the PDK's views
   and in the chip's case, because the routed repair counts hold as missed only
   below zero and does not repair hold again after its own setup repair.
-- Two runs of one commit (r21 and r22) built tops that part from the global
-  route on, although the tree stage's log and figures agree. Both pass.
+- Two runs of one content (r21 and r22) built tops that part from the global
+  route on, although the tree stage's log and figures agree. Both pass. r23,
+  a fresh clone like r22, gave r22's figures; r21 ran in the working build.
+- ``scan_en``'s timing (:doc:`integration`, Scan enable) is a figure for the
+  chip's test program, measured on r23's layout; no target bounds it, and the
+  hand-off views carry no arc of it. Its sign-off crossing entry has the
+  scheme static, limited to the functional mode, because sign-off searches
+  that mode only, where ``scan_en`` is a constant, and fails an entry of the
+  scheme other that matches no crossing.
+- :doc:`rates` gives 284 cycles for the short burst behind a long one from
+  the rules' derivation; no run here counted those cycles, and the measured
+  rate (1.491) is the same for either figure.
 - The spare groups cost about 2.7 mW a level (the spares and the tree's
   branches to their open clock gates), 13% of the block's power. Closing the
   gates after the tree is built was not tried.

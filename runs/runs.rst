@@ -49,6 +49,8 @@ r21    lane    record, PASS          +0.389      0         +0.081  0         0  
 r21    top     record, PASS          +0.613      0         +0.064  0         0      468,895
 r22    lane    release, PASS         +0.389      0         +0.081  0         0      796,679
 r22    top     release, PASS         +0.673      0         +0.055  0         0      469,021
+r23    lane    release 1.2.1, PASS   +0.389      0         +0.081  0         0      796,679
+r23    top     release 1.2.1, PASS   +0.673      0         +0.055  0         0      469,021
 =====  ======  ====================  ==========  ========  ======  ========  =====  ============
 
 From r03 on the figures are sign-off's, with extracted parasitics: setup at
@@ -87,7 +89,11 @@ and its report was overwritten by r21's. r21 signed off release 1.2 with
 with spare groups. r22 is release 1.2, a fresh clone that ran ``make
 signoff`` with the release bars straight through, the spare check included.
 Its lane equals r21's byte for byte, while its top parts from r21's at the
-global route.
+global route. r23 is release 1.2.1, a fresh clone that built both levels
+of release 1.2's content and ran ``make signoff`` with the release bars on
+the commit that gives ``scan_en`` its own crossing reason; it gave r22's
+figures at both levels, and ``scan_en``'s timing for the integration notes was
+measured on its layout.
 
 Records: :doc:`r01_first_placement`, :doc:`r02_lane_widened`,
 :doc:`r03_lane_signoff`, :doc:`r04_top_signoff`, :doc:`r05_top_eco_attempt`,
@@ -95,4 +101,5 @@ Records: :doc:`r01_first_placement`, :doc:`r02_lane_widened`,
 :doc:`r08_top_memory_hold`, :doc:`r09_clean_signoff`,
 :doc:`r10_top_lane_clock_pins`, :doc:`r11_clean_signoff`,
 :doc:`r12_clean_signoff`, :doc:`r13_release`, :doc:`r15_release`,
-:doc:`r17_release`, :doc:`r19_release`, :doc:`r22_release`.
+:doc:`r17_release`, :doc:`r19_release`, :doc:`r22_release`,
+:doc:`r23_release`.

@@ -18,51 +18,56 @@ gap beside the memories.*
 
 ## Targets and results
 
-Release 1.2 is commit f88d9a0: release 1.1's function built by the main flow
-from RTL that holds its discard counts, with spare cells in the base layers
-of both levels for metal-only changes (`doc/release.rst`). The figures below
-come from run r22 (`runs/r22_release.rst`): a fresh clone of that commit, with
-`build/` linked to an empty folder, built both levels from the RTL and ran
-`make -j2 signoff SIGNOFF_FLAGS=--release` straight through, then `make
-handoff`. **fec_lane and fec_top give SIGNOFF PASS under the release bars,
-every own check passes, the spare check included, and `make signoff` exits
-0**; `signoff/pending` is empty. The release commit's `runs/signoff.csv`
-comes from run r21, a `--record` run of the same content in the working
-build, whose top differs slightly from r22's from the global route on (the
-figures of both are in the run record).
+Release 1.2.1 is commit 9108af8: release 1.2's block (commit f88d9a0, release
+1.1's function built by the main flow from RTL that holds its discard counts,
+with spare cells in the base layers of both levels), with `scan_en` given its
+own crossing reason and its timing measured for the chip (`doc/release.rst`).
+No RTL, constraint, flow or setting changed from release 1.2. The figures
+below come from run r23 (`runs/r23_release.rst`): a fresh clone with `build/`
+linked to an empty folder built both levels from the RTL and ran `make -j2
+signoff SIGNOFF_FLAGS=--release` on 9108af8, then `make handoff`. **fec_lane
+and fec_top give SIGNOFF PASS under the release bars, every own check passes,
+the spare check included, and `make signoff` exits 0**; `signoff/pending` is
+empty. r23 gave every figure of release 1.2's run r22; the committed
+`runs/signoff.csv` comes from run r21, release 1.2's `--record` run in the
+working build, whose top differs slightly from the global route on (both in
+`runs/r22_release.rst`). HEAD differs from 9108af8 in documents, run records
+and the integration figures script, none of which the build or sign-off
+reads.
 Timing is sign-off's, with extracted parasitics and 5% OCV: setup at slow
 (1.08 V, 125 C), hold at fast, both modes. Release 1.1's figures are run
 r19's.
 
 | Target | Required | fec_lane | fec_top | fec_top, release 1.1 | Source |
 |---|---|---|---|---|---|
-| Sign-off, release bars | SIGNOFF PASS | PASS | PASS | PASS (fec_top_eco1) | r22 |
-| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.389 ns | +0.673 ns | +0.515 ns | r22 |
-| Hold, fast corner | ≥ 0 | +0.081 ns | +0.055 ns | +0.126 ns | r22 |
-| Clock-pin slew, typical | ≤ 150 ps | 79.3 ps | 90.6 ps | 110.4 ps | r22 |
-| Clock-path slew, slow (own check) | ≤ 0.25 ns | 0.188 ns | 0.210 ns | 0.209 ns | r22 |
-| Slew, capacitance, fanout | kit and SDC limits | met | met | met | r22 |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | r22 |
-| Strict antenna reading of the top's GDS (own check) | ratio ≤ 220 | – | no ratio at its limit | no gate at 200 or more | r22 |
-| Static IR drop, fed at the pins / the ring | 1.5% a level | 0.089% (1.07 mV) | 0.589% (7.07 mV) | 0.516% | r22 |
-| Flat timing, sign-off's views (own check) | slack ≥ 0 | – | setup +0.673 ns, hold +0.055 ns | setup +0.515 ns, hold +0.091 ns | r22 |
-| Flat timing, the PDK's views (own check) | slack ≥ 0 | – | setup +0.355 ns, hold +0.002 ns | setup +0.365 ns, hold +0.062 ns | r22 |
-| Flat timing, the chip's case: the PDK's views with 5% more capacitance (own check) | slack ≥ 0 | – | setup +0.199 ns, hold +0.002 ns | setup +0.096 ns, hold +0.061 ns | r22 |
-| Timing views against the routed levels (own check) | ≤ 1 ps optimistic | +0.2 ps at most | never optimistic | never optimistic | r22, `make handoff` |
+| Sign-off, release bars | SIGNOFF PASS | PASS | PASS | PASS (fec_top_eco1) | r23 |
+| Core clock, setup | 9.765625 ns, slack ≥ 0 | +0.389 ns | +0.673 ns | +0.515 ns | r23 |
+| Hold, fast corner | ≥ 0 | +0.081 ns | +0.055 ns | +0.126 ns | r23 |
+| Clock-pin slew, typical | ≤ 150 ps | 79.3 ps | 90.6 ps | 110.4 ps | r23 |
+| Clock-path slew, slow (own check) | ≤ 0.25 ns | 0.188 ns | 0.210 ns | 0.209 ns | r23 |
+| Slew, capacitance, fanout | kit and SDC limits | met | met | met | r23 |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | r23 |
+| Strict antenna reading of the top's GDS (own check) | ratio ≤ 220 | – | no ratio at its limit | no gate at 200 or more | r23 |
+| Static IR drop, fed at the pins / the ring | 1.5% a level | 0.089% (1.07 mV) | 0.589% (7.07 mV) | 0.516% | r23 |
+| Flat timing, sign-off's views (own check) | slack ≥ 0 | – | setup +0.673 ns, hold +0.055 ns | setup +0.515 ns, hold +0.091 ns | r23 |
+| Flat timing, the PDK's views (own check) | slack ≥ 0 | – | setup +0.355 ns, hold +0.002 ns | setup +0.365 ns, hold +0.062 ns | r23 |
+| Flat timing, the chip's case: the PDK's views with 5% more capacitance (own check) | slack ≥ 0 | – | setup +0.199 ns, hold +0.002 ns | setup +0.096 ns, hold +0.061 ns | r23 |
+| Timing views against the routed levels (own check) | ≤ 1 ps optimistic | +0.2 ps at most | never optimistic | never optimistic | r23, `make handoff` |
+| `scan_en` to every scan enable pin, flat (own measurement) | a figure for the chip's test program | – | setup 9.450 ns, hold −0.107 ns at the pin; latest arrival 12.415 ns (slow) | – | r23, `scripts/integration_figures.py` |
 | Outline and pins against release 1.1's LEFs (own check) | the same | the same | the same | – | r21 and r22, `scripts/compare_lef_pins.py` |
-| Spare groups (own check) | as planned, D ≤ 290 µm | 21, D 268.1 µm | 19, D 269.5 µm | – | r22, `make check-spares` |
-| Gate-level bench, all ones and random starts | pass | pass | pass | pass | r22 |
-| Power, workload | – | 21.65 mW (workload run) | 116.4 mW with the lanes | 103.0 mW | r22 |
-| Throughput, workload run | 2.0 bytes a cycle | – | 2.000 | 2.000 | r22, `fec_top_tb` workload |
-| Lane latency, idle lane | ≤ 720 cycles | 478 | – | – | r22, `fec_lane_tb` latency |
-| Coverage, lines / branches | 90% / 90% | 99.6% / 98.9% | 99.0% / 98.6% | 99.0% / 98.6% | r22 |
-| Mutants, all / control | 85% / 70% | 90% / 95% | 100% / 100% | 100% / 100% | r22 |
-| Logic cells (planned 20,000 / 12,000) | size check ≤ 1.5 × limit | 43,311 | 14,327 | 14,327 | r22 |
-| Placed cells (planned about 92,000 in all) | – | 51,275 each | 24,356 own, 229,456 in all | 23,388 own, 224,816 in all | r22 |
+| Spare groups (own check) | as planned, D ≤ 290 µm | 21, D 268.1 µm | 19, D 269.5 µm | – | r23, `make check-spares` |
+| Gate-level bench, all ones and random starts | pass | pass | pass | pass | r23 |
+| Power, workload | – | 21.65 mW (workload run) | 116.4 mW with the lanes | 103.0 mW | r23 |
+| Throughput, workload run | 2.0 bytes a cycle | – | 2.000 | 2.000 | r23, `fec_top_tb` workload |
+| Lane latency, idle lane | ≤ 720 cycles | 478 | – | – | r23, `fec_lane_tb` latency |
+| Coverage, lines / branches | 90% / 90% | 99.6% / 98.9% | 99.0% / 98.6% | 99.0% / 98.6% | r23 |
+| Mutants, all / control | 85% / 70% | 90% / 95% | 100% / 100% | 100% / 100% | r23 |
+| Logic cells (planned 20,000 / 12,000) | size check ≤ 1.5 × limit | 43,311 | 14,327 | 14,327 | r23 |
+| Placed cells (planned about 92,000 in all) | – | 51,275 each | 24,356 own, 229,456 in all | 23,388 own, 224,816 in all | r23 |
 | CHIEN_POSITIONS | 4 to 8 | 4 (TRIALS_MAX 3) | – | – | specification |
-| Utilization at the floorplan | 54% / 52% | 53.88% | 51.83% | 51.78% | r22, floorplan check |
-| Outline (die area goal) | ≤ 1,400,000 / 8,570,000 µm² | 1,396,398 µm² | 8,565,118 µm², 1.95:1 | the same | r22 |
-| Channels between lanes | ≤ 40 µm | – | 39.84 µm | 39.84 µm | r22, floorplan check |
+| Utilization at the floorplan | 54% / 52% | 53.88% | 51.83% | 51.78% | r23, floorplan check |
+| Outline (die area goal) | ≤ 1,400,000 / 8,570,000 µm² | 1,396,398 µm² | 8,565,118 µm², 1.95:1 | the same | r23 |
+| Channels between lanes | ≤ 40 µm | – | 39.84 µm | 39.84 µm | r23, floorplan check |
 
 The project's own checks all pass on both levels: four-state reset runs,
 TopMetal2 spacing, clock-pin slew, scan shift through every chain (lane 2
@@ -96,6 +101,23 @@ against their routed levels, the spare check, the LEF pin comparison), and the
 hand-off views with antenna figures in both abstracts (`make handoff`,
 `doc/integration.rst`, `doc/release.rst`).
 
+Release 1.2.1 (`runs/r23_release.rst`, `doc/release.rst`):
+
+- the sign-off configurations give `scan_en` a crossing entry of its own
+  (low in functional mode; high for each shift and low for each capture
+  within a test, those changes timed apart), and only `test_mode` is called
+  static for a session; the constraints' exception table says the same;
+- `scan_en` is timed from its pin to all 20,090 scan enable pins that it
+  reaches, flat through the lanes on r23's routed layout, in place of the
+  shift budget that no run had backed: a change must reach the pin 9.450 ns
+  before the next edge and may come at the edge (hold time −0.107 ns)
+  (`doc/integration.rst`, Scan enable);
+- `scripts/integration_figures.tcl` fails when a port of a row has no timed
+  path of its own; it was seen failing on release 1.2's row `scan_en`,
+  `scan_in`, and on a lane flop's scan enable taken out of the timing;
+- passages of the interface, the specification and the rates that were false
+  or left a case open are corrected.
+
 Release 1.2 (`runs/r22_release.rst`, `doc/release.rst`):
 
 - release 1.1's discard counts are in `rtl/`, `model/` and `tb/`, each file
@@ -116,12 +138,22 @@ Release 1.2 (`runs/r22_release.rst`, `doc/release.rst`):
 
 Open and estimated (`doc/release.rst` lists each):
 
-- the chip's case keeps +0.199 ns of setup at the top (r22; +0.160 ns in
-  r21), against +0.402 ns in release 1.0.2 (release 1.1: +0.096 ns): the third
+- `scan_en`'s timing is a figure for the chip's test program: no target
+  bounds it and the hand-off views carry no arc of it. Its network is slow
+  (12.4 ns at slow to the farthest clock gate), through hold delay cells and
+  a long series of fanout buffers that the flow's repair built in shift;
+- `scan_en`'s crossing entry has the scheme static, limited to the
+  functional mode, because sign-off searches only that mode, where `scan_en`
+  is constant, and fails an entry of the scheme other that matches no
+  crossing (tried in r23);
+- the rates page's 284 cycles for the short burst behind a long one come
+  from the rules' derivation; no run here counted them;
+- the chip's case keeps +0.199 ns of setup at the top (r22 and r23; +0.160
+  ns in r21), against +0.402 ns in release 1.0.2 (release 1.1: +0.096 ns): the third
   buffer memory's enable loses 0.47 ns to the PDK's views and the fill budget,
   about the 0.50 ns that the 0.6 ns target allows for;
 - hold at the top is +0.055 ns at sign-off and +0.002 ns on the PDK's views
-  and in the chip's case (r22), because the routed repair counts hold as
+  and in the chip's case (r22 and r23), because the routed repair counts hold as
   missed only below zero, and its setup repair can take hold without a second
   hold repair (in r22 the stage's own extraction read −0.036 ns after it,
   sign-off +0.055 ns);
@@ -130,8 +162,10 @@ Open and estimated (`doc/release.rst` lists each):
   to 116.4 mW;
 - no fix has been made on the spares, so their reach and their clock, reset
   and scan connections rest on the plan;
-- two runs of one commit (r21 and r22) built tops that part from the global
-  route on, although the tree stage's log and figures agree; both pass;
+- two runs of one content (r21 in the working build, r22 in a fresh clone)
+  built tops that part from the global route on, although the tree stage's
+  log and figures agree; both pass, and r23, a fresh clone, gave r22's
+  figures;
 - the block is more than twice the size that the requirements planned (below);
 - the block is delivered without fill; the fill budget of 5% is an
   assumption, as no extraction here counts fill shapes;
@@ -180,6 +214,7 @@ is not committed.
 | `make -j2 signoff` | both levels from the RTL to GDS, then `signoff` on fec_lane and fec_top and the project's own checks on their final netlists and layouts, the spare check included (about 1.5 hours; never run it with `-n`). `SIGNOFF_FLAGS=--release` applies the release bars, `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` (not both in one run) |
 | `make check-spares` | the spare check on both routed levels and their GDS (`scripts/check_spares.tcl`, `scripts/check_spares_gds.py`); `check-spares-faults` shows it failing on a removed spare and on a spare input joined to the logic, `check-spares-gds-fault` on a spare one site away in the GDS |
 | `make handoff` | the hand-off views of `fec_top` into `build/handoff` from both levels' final databases (`doc/integration.rst`, Views), with `handoff-compare` (both levels' timing views against their routed levels, failing on any figure over 1 ps optimistic) and `check-views-fault` (release 1.0's model must fail it) |
+| `python3 scripts/integration_figures.py --run rNN` | the clock, port, scan enable and supply tables of `doc/integration.rst`, flat through the lanes on the signed-off layouts of `build/` (six `sta` sessions); fails when a port of a row has no timed path or a scan enable pin is neither timed nor tied |
 | `make check-lef-pins` | both LEFs' outline and pins against an earlier release's (`LEF_REFERENCE_LANE`, `LEF_REFERENCE_TOP`); `check-lef-pins-fault` shows it failing on a moved pin |
 | `make density-report` | the kit's density deck on the top's GDS, reported by layer and rule (the block is delivered without fill) |
 | `make check-flat-fill` | the chip's case: flat timing on the PDK's own views with every capacitance of sign-off's extraction scaled by the fill budget `FLAT_FILL_BUDGET` (1.05); a part of `make signoff`, and `check-flat-fill-fault` shows it failing at 3.0 |
