@@ -155,7 +155,12 @@ same session) passes five of the top's hold delay cells
 (``sg13g2_dlygate4sd3_1``, 0.58 to 0.67 ns each) and its buffers to 4.6 ns,
 then in ``u_lane3`` two more delay cells and a series of 15 ``sg13g2_buf_2``
 buffers to the SCE of a clock gate at 12.3 ns; the latest arrival is
-12.4 ns and the earliest 4.4 ns. The chip must bring a change of ``scan_en`` to the pin at least
+12.4 ns and the earliest 4.4 ns. The delay cells come from the flow's
+constraints: ``flow/common.tcl`` frees the test controls for the repair
+commands with a zero input delay on ``clk``, so hold repair delays
+``scan_en`` past the clock tree's insertion delay at the scan flops and
+clock gates. That is why the hold time at the pin is close to zero
+(−0.107 ns at fast) and a change may come at the clock edge. The chip must bring a change of ``scan_en`` to the pin at least
 9.450 ns before the next edge, and may make it at the edge (worst hold time
 −0.107 ns, at fast).
 

@@ -141,7 +141,9 @@ Open and estimated (`doc/release.rst` lists each):
 - `scan_en`'s timing is a figure for the chip's test program: no target
   bounds it and the hand-off views carry no arc of it. Its network is slow
   (12.4 ns at slow to the farthest clock gate), through hold delay cells and
-  a long series of fanout buffers that the flow's repair built in shift;
+  a long series of fanout buffers: the flow times `scan_en` with a zero input
+  delay on `clk` (`flow/common.tcl`), so hold repair delays it past the clock
+  tree's insertion delay, which is what lets a change come at the clock edge;
 - `scan_en`'s crossing entry has the scheme static, limited to the
   functional mode, because sign-off searches only that mode, where `scan_en`
   is constant, and fails an entry of the scheme other that matches no
